@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. A second reading of the plan
+against the requirements added the cases R1 to R4. Each row gives the failing
+case, its severity, what we changed (or why nothing), and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With the bank taken from the lowest word-address bit, both words of a
+       butterfly pair fall in one bank at word distances 16, 8, 4 and 2, so a
+       transform takes 160 cycles and a block about 1,660.
+     - high
+     - Bank is the XOR of all five word-address bits, address ``w[4:1]`` inside
+       the bank.
+     - ``model/schedule.py`` asserts that no cycle asks one bank twice and shows
+       the low-bit rule failing; ``workload`` prints ``block_cycles``.
+   * - DR2
+     - The in-place engine gives bit-reversed output, and nothing reorders
+       between the constraint IFFT and FFT, so F would transform a shuffled
+       gradient.
+     - high
+     - Stage order per transform: C runs natural in, bit-reversed out; F runs
+       bit-reversed in, natural out, and zeroes the tail at its first read.
+     - ``model/test_model.py`` checks every transform kind against a plain DFT;
+       every bench run compares outputs bit-exactly with adaptation on.
+   * - DR3
+     - Halving per stage bounds magnitude, not parts. A packed point with both
+       parts at 32,767 reaches 39,553 after one butterfly and wraps.
+     - high
+     - Writer constant of 16,384, error parts at most 16,384, replica and
+       gradient parts clipped to 13 bits before packing, saturating round and
+       scale in every butterfly.
+     - ``full_scale``.
+   * - DR4
+     - Both crossbar ports are busy on every cycle of a group, so the bin
+       processor and subtractor have no path to the banks.
+     - medium
+     - A third 64-bit read port from the bank capture registers, and aux
+       writes into free bank cycles, butterflies first.
+     - ``workload`` (bit-exact, ``block_cycles`` at most 1,280).
+   * - DR5
+     - After reset the weights are unwritten and a phantom block is updated.
+       MBIST during traffic overwrites live state. A reset of one domain leaves
+       the ring and the core with different settings.
+     - high
+     - Start-up after every core reset and MBIST exit zeroes the weights, marks
+       blocks in flight invalid and reloads the settings. The ring sends its set
+       after its own reset. Settings apply with the pipeline drained. MBIST
+       starts only when drained.
+     - ``core_reset``, ``ring_reset``, ``both_resets``, ``mbist``,
+       ``freeze_resets``; gate-level runs from random and all-ones starts.
+   * - DR6
+     - A registered ``cs_ready`` loses one corrected sample and repeats another
+       at every stall.
+     - high
+     - ``cs_ready`` drives the output register's load enable directly. The
+       inbound ports register their ready behind two-entry skid buffers.
+     - ``stalls``.
+   * - DR7
+     - A core reset alone zeroes the pass-through bus and drops handshake
+       outputs between clock edges.
+     - high
+     - The pass-through registers have no reset. Both resets are synchronized
+       for assertion and release.
+     - ``core_reset`` checks ``pt_out`` against ``pt_in`` on every cycle.
+   * - DR8
+     - The one-block-late update is stable only for step times bin power below
+       one, and a constant or period-4 pattern on four writers raises a bin's
+       power up to 256 times.
+     - medium
+     - The step register clamps to the largest stable step, derived in the
+       specification.
+     - Long model run in ``model/test_model.py``; ``max_step``.
+   * - DR9
+     - Macro input hold is 1.06 ns slow and 0.41 ns fast. A 0.4 ns clock
+       advance leaves about -0.47 ns of hold slack on some 900 pins.
+     - high
+     - Macro clock pins off the trunk, about 0.9 ns early at the slow corner,
+       or delay cells at the pin edges.
+     - Sign-off hold at the slow and fast corners in every mode.
+   * - DR10
+     - The size table was low: the engine and the bin processor each hold
+       eight 16x16 multipliers.
+     - medium
+     - Channel B at about 250 um; the three-multiplication complex product if
+       the first synthesis confirms the excess.
+     - Cell counts of the first synthesis and of placement in ``runs/``.
+   * - DR11
+     - Three butterflies need three words a cycle from one bank pair.
+     - medium
+     - ``BUTTERFLIES`` takes 1 or 2.
+     - Trial synthesis record in ``runs/``.
+   * - DR12
+     - The paths were called 64-tap, but the constraint keeps 32 taps.
+     - low
+     - Corrected to 32 taps.
+     - Specification and model.
+   * - R1
+     - Rounding in the constraint loop leaves a small random term in the
+       weights' tail (taps 32 to 63) at every update, and nothing pulls it
+       back, so the tail random-walks over hours of operation.
+     - medium
+     - Open. The drift is measured with the model and stated in the
+       specification.
+     - Model run in ``model/test_model.py`` (figures in the specification).
+   * - R2
+     - MBIST or a core reset while the writer and read streams have unequal
+       accepted counts leaves them misaligned for good.
+     - high
+     - Before MBIST the framer accepts only on the lagging port until the
+       counts are equal and then drops the partial block. After a core reset
+       both sources must restart at the same sample time (interface
+       specification).
+     - ``mbist_align``, ``core_reset``.
+   * - R3
+     - Hold between core and ring registers in the scan capture cycle is never
+       timed, because func treats the crossing as asynchronous and shift holds
+       ``scan_en`` at 1.
+     - medium
+     - Shift mode sets only ``test_mode`` by case analysis, so capture paths,
+       the core-ring crossings included, are timed at 40 ns with hold.
+     - Sign-off timing in ``shift`` at both corners.
+   * - R4
+     - The settings that the ring re-sends after MBIST or a core reset can
+       carry the MBIST start again and restart it.
+     - medium
+     - MBIST start is a one-time command, cleared by the ring once
+       acknowledged. The core honours it only while it already holds a full
+       set, so a core reset cancels it.
+     - ``mbist`` (core reset after a completed MBIST).
