@@ -2,8 +2,8 @@
 package xtc_pkg;
 
   // step clamp, from the stability bound in the specification
-  localparam int STEP_MIN = 10;
-  localparam int STEP_RESET = 16;
+  localparam int STEP_MIN = 22;
+  localparam int STEP_RESET = 24;
 
   // default pair map: {victim, aggressor} per pair
   localparam logic [17:0] PAIR_MAP_RESET = {3'b111, 3'b110, 3'b101, 3'b010, 3'b001, 3'b000};

@@ -1,0 +1,682 @@
+XTC crosstalk canceller specification
+=====================================
+
+The XTC block cancels write-to-read crosstalk for two read channels of the
+tape channel chip. Four writers are the aggressors and the two read channels
+are the victims. Each of six aggressor-victim pairs is modelled as a 32-tap FIR
+path, adapted in the frequency domain by overlap-save block LMS with 64-point
+transforms and 32 new samples per block. The replica is subtracted from the
+read samples and the corrected 10-bit samples go south to the detector. The
+block is one flat level (top module ``xtc``) in IHP SG13G2 at 133 MHz
+(7.52 ns), and the chip carries eight of them.
+
+Ports, registers, handshakes and reset behaviour seen from outside are given
+in the interface description. This document fixes the numerics, the storage
+layout, the schedule, start-up and the physical plan. The Python model
+(``model/xtc_model.py``) is bit-exact to the section Numerics and is the
+reference for every expected output of the testbench.
+
+Units
+-----
+
+==================  ==========================  ============================================================
+Unit                Module                      Job
+==================  ==========================  ============================================================
+Framer              ``xtc_framer``              Port registers for writers and read samples, writer history,
+                                                A1/A2 input frames, delay-line writes.
+Transform engine    ``xtc_fft_engine``          Eight transform banks, two butterflies, twiddle ROM, read
+                                                crossbar and the third read port.
+Bin processor       ``xtc_bin_processor``       Separation, replica sum, gradients, weight update. Owns WB0,
+                                                WB1, SA and SE.
+Subtractor          ``xtc_subtractor``          Delay line, subtraction, output register, error frame.
+Sequencer           ``xtc_sequencer``           Period of five groups, dependencies, start-up, drain, MBIST.
+Register ring       ``xtc_ring``                Ring node (ring clock) and the crossing to the core.
+Memory BIST         ``xtc_mbist``               March C- on all 13 macros through their BIST ports.
+Pass-through        ``xtc_passthrough``         128 flops, one cycle, no reset.
+==================  ==========================  ============================================================
+
+Numerics
+--------
+
+Every value in the datapath is an integer, and ``>>>`` is the arithmetic
+shift. ``rnd(v, s)`` rounds v / 2^s to the nearest integer with ties to even.
+It is computed as r = (v + 2^(s-1)) >>> s, and when the s bits dropped from
+v + 2^(s-1) are all zero (a tie) the LSB of r is cleared. For example
+rnd(3, 1) = 2, rnd(5, 1) = 2, rnd(-6, 2) = -2 and rnd(7, 2) = 2. ``clipK``
+clamps to [-2^K, 2^K - 1], and ``sat16``, ``sat32`` and ``sat10`` clamp to the
+signed range of that width. Complex values are (re, im) pairs, and a rule
+written for a complex value applies to each part.
+
+Every rounding in the block is of this kind, in the butterflies, the
+separation, the replica, the subtractor and the gradient. An earlier version
+rounded half up, and its bias moved the weights steadily, far enough to
+saturate them within about 10^6 blocks. Ties are frequent here, because many
+butterfly inputs are zero (the error frame's first half, the zero tail), so
+the tie rule must be implemented exactly.
+
+Writers and frames
+~~~~~~~~~~~~~~~~~~
+
+A writer bit 1 becomes +16384 and a bit 0 becomes -16384. The frame of writer
+*i* for block *n* is its last 64 samples, oldest first, so points 0..31 are the
+previous block and points 32..63 the new one. After start-up the history holds
+zero bits, so it reads as -16384. A1 is packed as point t = (x0[t], x1[t]) and
+A2 as (x2[t], x3[t]). The writer constant is 2^14 so that a packed point has a
+magnitude of at most 2^14 times the square root of two, below 32,767.
+
+Twiddles and butterfly
+~~~~~~~~~~~~~~~~~~~~~~
+
+For k = 0..31 the ROM holds c_k = min(32767, floor(32768 cos(2 pi k/64) + 0.5))
+and s_k = min(32767, floor(32768 sin(2 pi k/64) + 0.5)). No entry is near a
+rounding tie, so any double-precision evaluation gives the same table. The
+forward twiddle is w(k) = (c_k, -s_k) and the inverse one (c_k, s_k). Note that
+w(0) is (32767, 0), not 32768.
+
+A butterfly forms p = b w exactly and returns
+``o0 = sat16(rnd(32768 a + p, 16))`` and ``o1 = sat16(rnd(32768 a - p, 16))``.
+Each stage therefore computes (a + wb)/2 and (a - wb)/2 with one rounding, and
+a 64-point transform scales by 1/64. The FFT equals the DFT divided by 64, and
+the IFFT equals the inverse DFT sum divided by 64. With b = 0 and a odd the
+result is a tie, so a = 3 gives 2 and a = 5 gives 2.
+
+Halving bounds a point's magnitude, not its parts. Every transform input must
+therefore have a magnitude of at most 32,767, which the writer constant, the
+error scaling (parts at most 16,352) and the clip13 before every packing
+guarantee. ``sat16`` can then only act on a rounding overshoot of one LSB.
+
+Transform algorithms and orders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both algorithms work in place on positions 0..63.
+
+NB (natural in, bit-reversed out)
+  For stage s = 0..5 the point distance is d = 32 >> s. Every position i with
+  i/d even is a butterfly top with bottom i + d and twiddle exponent
+  e = bitrev_s(i / 2d) d (bit reversal over s bits, 0 in stage 0). Position
+  bitrev6(k) holds bin k at the end.
+
+BN (bit-reversed in, natural out)
+  For stage s = 0..5 the point distance is d = 1 << s, and the exponent is
+  e = (i mod 2d)(32/d). Position bitrev6(t) holds time point t at the start,
+  and position k holds bin k at the end.
+
+Zero tail
+  In the first stage of an F transform every odd input position (time points
+  32..63) is read as zero.
+
+==========  =====  =========  ==================================  =====================================
+Transform   Kind   Algorithm  Input                               Output
+==========  =====  =========  ==================================  =====================================
+A1, A2      FFT    NB         writer frames, natural              bins, bit-reversed
+R           IFFT   NB         packed replica, natural bins        time points, bit-reversed
+E           FFT    NB         packed error frame, natural         bins, bit-reversed
+C1, C2, C3  IFFT   NB         packed gradients, natural bins      time points, bit-reversed
+F1, F2, F3  FFT    BN         C output in place, zero tail        bins, natural
+==========  =====  =========  ==================================  =====================================
+
+Against a floating-point DFT the model's transforms are within 1.82 LSB per
+part on random inputs at full magnitude. The testbench may use 3 LSB as the
+bound.
+
+Separation and packing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A packed spectrum P of two real sequences u + jv is separated for k = 0..32,
+with Q = P((64 - k) mod 64), as::
+
+  U(k) = ( rnd(Pr + Qr, 1), rnd(Pi - Qi, 1) )
+  V(k) = ( rnd(Pi + Qi, 1), rnd(Qr - Pr, 1) )
+
+Two Hermitian spectra U and V, given for k = 0..32, are packed for k = 0..32
+from U(k), V(k) and for k = 33..63 from conj(U(64 - k)), conj(V(64 - k)), as
+P(k) = (Ur - Vi, Ui + Vr). Separation of a packing is exact when U and V are
+real at bins 0 and 32, which every spectrum in the block satisfies.
+
+Replica, subtraction and error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A1 gives X0, X1 and A2 gives X2, X3 after separation. With W16 = W >>> 16
+(the upper half of the 32-bit weight), victim c gets
+``Y_c(k) = clip13(rnd(sum over pairs p of victim c of W16_p(k) X_a(p)(k), 11))``,
+with exact products and sum. A victim without a pair has Y = 0. R transforms
+pack(Y0, Y1).
+
+The R output at time t = 32 + m is (q0, q1). For m = 0..31 the corrected sample
+of channel c is ``cs_c[m] = sat10(d_c[m] - rnd(q_c, 2))``, where d_c[m] is read
+sample m of the same block. The E input has points 0..31 zero and point 32 + m
+equal to (32 cs_0[m], 32 cs_1[m]). E gives E0 and E1 after separation.
+
+Taken together, a weight W_p(k) stands for the frequency response
+H(k) = W_p(k) / 2^21 of a 64-point path in read LSB per writer bit (DFT
+without scaling), so one W16 count is 1/32 LSB of gain.
+
+Replica range
+~~~~~~~~~~~~~
+
+The clip13 of the replica bins sets the range. At bin 0 a constant writer
+gives X(0) = 2^14, and a clipped Y(0) = 8191 becomes 8191 / 64 = 128 at the R
+output and 32 LSB after the output shift. A victim's replica under constant
+writers is therefore limited to 32 LSB in total, which is a crosstalk DC gain
+of 32 LSB for a single constant writer. The same holds at bin 32 for a
+period-2 pattern.
+
+A broadband replica spreads over all bins. With random bits the mean
+``|X(k)|^2`` is 2^22, and a path of tap energy P (LSB^2 per writer bit) gives
+a replica of sqrt(P) LSB rms and ``|Y(k)|`` of about 32 sqrt(P) on average.
+The clip is reached on average at about 256 LSB rms. In the bins where one
+block's ``|X(k)|`` is twice its rms (about 2% of them) it is reached at
+128 LSB rms, the full scale of the read samples. A broadband replica is
+therefore limited by the 8-bit read samples and the 10-bit output range, and
+the clip only touches a few bins of near full-scale crosstalk. Crosstalk
+beyond these limits cannot be cancelled, and the weights then grow until the
+clip holds the replica.
+
+Gradient, constraint and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``G_p(k) = clip13(rnd(conj(X_a(p)(k)) E_v(p)(k), 2))`` uses X and E of the same
+block. C1, C2 and C3 transform pack(G0, G1), pack(G2, G3) and pack(G4, G5). F1
+to F3 transform the C outputs in place with the zero tail, and separation
+gives the constrained gradients G'. Unless freeze is set, the update is
+``W_p(k) = sat32(W_p(k) + G'_p(k) 2^(31 - step))`` per part, exact.
+
+The gradient shift of 2 puts the gradient 64 times higher above the rounding
+noise of the constraint loop than the earlier shift of 8 did. With that shift
+the gradient of a converged canceller was about as large as the rounding
+noise, which then drove the weights. Note that the clip acts early under a
+full-scale periodic pattern (see Step bound).
+
+Pairs
+~~~~~
+
+Pair p has an aggressor a(p) in 0..3 and a victim v(p) in 0..1. The reset map
+is p0 (a0, v0), p1 (a1, v0), p2 (a2, v0), p3 (a1, v1), p4 (a2, v1),
+p5 (a3, v1). Any map is legal, including several pairs with the same aggressor
+and victim.
+
+One-block-late update
+~~~~~~~~~~~~~~~~~~~~~
+
+The replica of block n uses the weights after the updates of every block up to
+n - 2. The update of block n - 1 lands after the replica of block n has read
+the weights and before the replica of block n + 1. Two exceptions are exact:
+
+* After start-up (core reset release or MBIST exit) the weights are zero, the
+  history is zero bits, blocks are numbered from 0 and blocks -1 and -2 do not
+  exist. Blocks 0 and 1 see zero weights.
+* When a set of settings that differs from the applied one reaches the core,
+  the update of the last started block completes with the old settings, then
+  the new set applies, the pairs whose map entry changed get W = 0, and the
+  next block starts. The first block after such a set therefore sees the
+  updates of every earlier block.
+
+A set equal to the applied one is not a change. It does not drain and the
+timing of the updates stays as it was, which matters because every ring write
+to 0x00..0x05 sends the full set. Every set that differs drains, even when it
+only changes freeze.
+
+The back half of block n - 1 (gradient, C, F, update) runs only together with
+the front half of block n, or during a drain for a settings change or MBIST.
+With no new block the sequencer waits at the period end, so the pending update
+waits too and the outputs never depend on input timing. The testbench can
+place a set exactly by sending it while the input is stalled between blocks.
+
+Step bound
+~~~~~~~~~~
+
+We derive the loop gain for the worst writer pattern, all writers constant,
+where everything happens at bin 0 and the numbers are exact. Let e be the
+error in LSB on every sample of a block.
+
+#. Replica gain. X(0) = 2^14 for a constant writer, so one W16 count adds
+   2^14 / 2^11 = 8 to Y(0). R divides by 64 and the output shift by 4, so one
+   W16 count is 1/32 LSB of replica.
+#. Error frame. The points 32 e fill half of the frame, and the E
+   transform gives E(0) = 32 x 32 e / 64 = 16 e.
+#. Gradient. G(0) = rnd(2^14 x 16 e, 2) = 2^16 e.
+#. Constraint. C divides by 64 (G / 64 on every point), the zero tail keeps 32
+   of the 64 points, and F divides by 64 again, so G'(0) = 32 G / 4096 =
+   G / 128 = 2^9 e. Separation leaves it unchanged, since both packed spectra
+   are real at bin 0.
+#. Update. The weight gains G' 2^(31 - step) = 2^(40 - step) e, which is
+   2^(24 - step) e W16 counts and 2^(19 - step) e LSB of replica per pair.
+
+The next replica therefore moves by g e, with::
+
+  g = 2^(19 - step) x (pairs on the victim)
+
+For any bin this generalizes to g(k) = 2^(-9 - step) times the sum over the
+victim's pairs of ``|X_a(p)(k)|^2``, because the error window and the zero tail
+each halve the gradient on average. Bin 0 of a constant pattern and bin 32 of
+a period-2 pattern have ``|X|^2`` = 2^28, the largest possible. A period-4
+pattern gives 2^27 at bin 16, and random bits give 2^22 on average, 64 times
+less than the worst case.
+
+With the one-block-late update the weight error obeys
+e(n+1) = e(n) - g e(n-1). For g above 1/4 both roots have the magnitude
+sqrt(g), so the loop is stable only for g < 1, half the textbook bound, and
+the error changes by the factor sqrt(g) per block.
+
+=====  ===================  ===================  ===================  ================
+Step   constant, six pairs  constant, 3 pairs    period 4, six pairs  random, 3 pairs
+=====  ===================  ===================  ===================  ================
+20     3.0                  1.5                  1.5                  0.023
+21     1.5                  0.75                 0.75                 0.012
+22     0.75                 0.375                0.375                0.0059
+24     0.19                 0.094                0.094                0.0015
+=====  ===================  ===================  ===================  ================
+
+**STEP_MIN = 22.** It is the smallest step with g < 1 for six pairs on one
+victim and every writer constant, and the weight error then shrinks by 0.87
+per block. The step register clamps writes to [22, 31], and the reset step is
+24.
+
+The default model run (``python3 model/test_model.py``, check
+``test_loop_gain``) measures g through the model's own stages with six pairs
+on victim 0 and every writer constant. It passes the smallest error bin,
+E0(0) = 1 (1/16 LSB of error), through gradient, constraint and update 64
+times and reads the replica that the weights produce at the R output. It then
+runs the recurrence with that g for 400 blocks.
+
+=====  ==========  =====================================
+Step   measured g  weight error per block (recurrence)
+=====  ==========  =====================================
+22     0.750       x 0.866, decays
+21     1.500       x 1.225, grows
+20     3.000       x 1.739, grows
+=====  ==========  =====================================
+
+In the integer loop this linear range does not exist at the worst pattern.
+One LSB of error gives G(0) = 2^16, eight times the clip of 8191, so every
+non-zero error clips the gradient. Each block then moves the replica by at
+most 2^(16 - step) LSB per pair (0.094 LSB for six pairs at step 22), and a
+loop that would grow in the linear range settles into a small, bounded limit
+cycle. The same limit also slows the response to a large DC crosstalk under a
+constant pattern. At step 24 with three pairs, 32 LSB take about 2,700 blocks.
+
+The long model run (``python3 model/test_model.py --long``, 5,000 blocks,
+read samples uniform in [-4, 4], all four writers on one pattern) checks that
+the loop stays bounded. It gives the gain of the output at the excited bin
+over the input and the largest W16 during the run:
+
+=========  ====  =============  ============  ==============  ==============
+Pair map   Step  Gain constant  W16 constant  Gain period 4   W16 period 4
+=========  ====  =============  ============  ==============  ==============
+reset map  22    1.06           8             1.04            8
+reset map  21    1.12           9             1.08            9
+six on v0  22    1.05           4             1.05            5
+six on v0  21    1.13           6             1.09            6
+six on v1  22    1.07           4             1.04            4
+six on v1  21    1.14           6             1.09            6
+=========  ====  =============  ============  ==============  ==============
+
+At step 22 the test requires a gain below 1.2 and every W16 below 256. Step 21
+is run for comparison only. Its gain rises a little, and nothing runs away.
+
+Adaptation example
+~~~~~~~~~~~~~~~~~~
+
+The model's adaptation run uses random writer bits, a synthetic 32-tap path
+per pair of the reset map (exponential decay, sum of absolute taps 12 LSB) and
+2 LSB rms read noise, at step 22 (``python3 model/test_model.py --adapt
+3000``). The mean output power per sample is:
+
+=============  ==========================
+Blocks         Output power (LSB^2)
+=============  ==========================
+0..299         34.0
+300..599       8.9
+600..899       4.8
+900..1,199     4.2
+1,200..1,499   4.3
+1,500..1,799   4.2
+1,800..2,099   4.2
+2,100..2,399   4.2
+2,400..2,699   4.1
+2,700..2,999   4.2
+=============  ==========================
+
+The floor is the read noise (4 LSB^2) plus the rounding of the read samples
+and a small misadjustment, and it stays flat to the end of the run.
+
+Storage
+-------
+
+Transform banks
+~~~~~~~~~~~~~~~
+
+TB0 to TB7 are 64x64 macros, and pair p is banks 2p and 2p + 1. The 64 points
+of a transform are 32 words. Word w holds points 2w (bits 31:0) and 2w + 1
+(bits 63:32), and a point is {im[15:0], re[15:0]}. Word w lives in bank
+2p + (w4 ^ w3 ^ w2 ^ w1 ^ w0) at address {region[1:0], w[4:1]}.
+
+A butterfly cycle reads two words that differ in exactly one bit (distances
+16, 8, 4, 2 and 1), so they always lie in different banks of the pair and the
+writes of the same words do too. The rule "bank = w0" puts both words in one
+bank at distances 16, 8, 4 and 2. The schedule model asserts the first and
+shows the second failing in the first cycle of A1.
+
+Other macros
+~~~~~~~~~~~~
+
+=========  ==================================  =======================================================
+Macro      Kit cell                            Contents
+=========  ==================================  =======================================================
+WB0, WB1   RM_IHPSG13_1P_256x64_c2_bm_bist     W of even bins (17) and odd bins (16) for six pairs,
+                                               {im[31:0], re[31:0]}, layout inside is the bin
+                                               processor's.
+SA         RM_IHPSG13_1P_256x64_c2_bm_bist     X0..X3, bins 0..32, two blocks by parity.
+SE         RM_IHPSG13_1P_256x64_c2_bm_bist     E0, E1, bins 0..32, two blocks by parity.
+DL         RM_IHPSG13_1P_256x32_c2_bm_bist     {16'b0, rd_sample1, rd_sample0} at sample count mod 256.
+=========  ==================================  =======================================================
+
+No macro has a reset. Every word is written after start-up before it is read:
+the weights by the clear, SA and SE by the block that reads them, DL by the
+framer 32 samples ahead of the subtractor.
+
+Schedule
+--------
+
+One block period is five groups of two transforms, interleaved stage by
+stage. Transform X of a group uses pairs 0 (data) and 1 (scratch), transform Y
+uses pairs 2 and 3, and six stages end in the data pair. par(n) is n mod 2.
+
+=====  ==================  ==================  ====================================================
+Group  X (pairs 0/1)       Y (pairs 2/3)       Aux traffic meanwhile
+=====  ==================  ==================  ====================================================
+G1     A1(n), region 0     A2(n), region 0     update3(n-2) reads F3(n-2); gradient(n-1) reads
+                                               E(n-1) (2,3), writes C1 (0,1), C2 (2,1), C3 (0,2+par)
+G2     C1(n-1), region 1   C2(n-1), region 1   replica(n) reads A1 (0,0), A2 (2,0), writes R (2,2)
+G3     C3(n-1), 2+par      R(n), region 2      framer writes A(n+1) frames once replica(n) is done
+G4     F1(n-1), region 1   F2(n-1), region 1   subtract(n) reads R (2,2), writes E input (2,3)
+G5     F3(n-1), 2+par      E(n), region 3      update12(n-1) reads F1 (0,1), F2 (2,1)
+=====  ==================  ==================  ====================================================
+
+With two butterflies a stage reads two words a cycle and takes 16 cycles, so a
+group is 192 cycles plus the pipeline latency. With one butterfly the same two
+words feed it over two cycles. The butterfly pipeline (read, capture,
+crossbar, two multiply stages, add and round, write) is about 10 cycles, which
+hides behind the other transform's 16-cycle stage.
+
+Butterflies have priority on the banks. The bin processor, framer and
+subtractor use the free bank cycles through the engine's arbitration, at most
+one aux read (the third read port, from the bank capture registers, pipelined
+to channel B) and two aux writes to different free banks a cycle. Per block
+the aux traffic is:
+
+===========  =====  ======
+Phase        Reads  Writes
+===========  =====  ======
+replica      64     32
+gradient     32     96
+update12     64     0
+update3      32     0
+subtract     32     32
+framer       0      64
+===========  =====  ======
+
+The sequencer enforces these dependencies:
+
+* G1 needs the A(n) frames.
+* gradient(n-1) needs E(n-1) and update12(n-2), and G2 needs gradient(n-1).
+* replica(n) needs G1 and update3(n-2), and G3 needs replica(n).
+* subtract(n) and G4 need G3, and G5 needs subtract(n).
+* update12(n-1) needs G4, and update3(n-1) needs G5.
+* The framer's A(n+1) write needs replica(n).
+
+The sequencer waits and never drops work.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The requirement is one block every 1,280 cycles. The schedule model
+(``model/schedule.py``) walks the plan cycle by cycle with a butterfly latency
+of 10 cycles, aux read latency of 6 and 6 cycles of client work before writes,
+one request per client at a time, and asserts that no cycle asks a bank twice.
+
+===========  ================  ==========================================
+Butterflies  Cycles per block  Comment
+===========  ================  ==========================================
+2            1,065             5 x 202 plus 55 waiting for the gradient
+1            1,970             misses 1,280
+===========  ================  ==========================================
+
+The margin with two butterflies is 215 cycles (17%). The bin processor is the
+critical client: in G1 it makes 32 + 32 reads and 96 writes through one
+request port, and G2 starts about 55 cycles after G1 ends. The bench reports
+the sustained figure as ``FIGURE block_cycles``.
+
+Engine figures
+~~~~~~~~~~~~~~
+
+None of these figures is visible at the ports, and the testbench should not
+depend on them. In the RTL a butterfly read request leads to the write request
+of its results 8 cycles later with two butterflies (9 with one). The aux
+clients get free banks in fixed priority (framer, bin processor, subtractor),
+a granted request reaches its bank one cycle later, and read data return
+5 cycles after the grant. The schedule model assumes 10 and 6 cycles, so its
+cycle count is on the safe side.
+
+Start-up, drain and MBIST
+-------------------------
+
+Start-up runs after every core reset release and every MBIST exit. The
+sequencer holds wr_ready and rd_ready low, clears the weights of all six pairs
+(both WB banks at once, about 110 cycles), marks both blocks in flight
+invalid, restarts the framer (history zero bits, sample count 0) and raises
+its request for a full set. The first set that arrives while the core holds
+none is applied at once, and traffic is accepted from then on.
+
+A set that arrives while the core holds a set is compared with the applied
+one. An equal set is dropped, unless a different set is already waiting. A
+different set holds back the front half of the next block, the back half of
+the last started block runs with the old settings, then the set is applied
+and the changed pairs are cleared. When several sets arrive before the drain
+ends, the last one is applied.
+
+MBIST is started by a set that carries the MBIST start bit. The core acts on
+it only when it already holds a full set, and then ignores the set's other
+fields. A set with the bit that reaches the core during start-up is applied
+as an ordinary set and starts nothing. The ring clears its pending start when
+it loads the transfer, so a set sent again (for example on the core's start-up
+request) never starts MBIST.
+
+Entry drains the pipeline as for a settings change, and the outputs of every
+complete block are delivered first. The framer then aligns the ports. It
+accepts only on the lagging port until the accepted writer and read counts are
+equal, then discards the partial block and both skid buffers. If both sources
+stop while the counts differ, MBIST waits until the lagging port delivers.
+Once the start is taken, no set is applied until MBIST ends, and sets that
+arrive during alignment or MBIST are ignored. Start-up fetches the ring's
+current set afterwards, so the last write still takes effect.
+
+The controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, up r0) over 256 addresses on all 13 macros in parallel through their
+BIST ports. The 64-word banks get a second broadcast whose enable stays low
+for addresses 64 and up. A_BIST_EN changes only in cycles without an access,
+so every macro idles for a cycle on both sides of each change. The fail map is
+the wrappers' sticky compare flags, which the start clears. Done follows the
+last compare by 5 cycles, and the whole run takes 2,572 clock cycles
+(19.3 us). MBIST ends with start-up.
+
+After a core reset alone, the framer restarts its sample count at zero. The
+formatter and the front end must restart both streams at the same sample time,
+because the block cannot know their offset.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  =============================  ==========================
+Clock       Port        Period                         Domain
+==========  ==========  =============================  ==========================
+clk         clk         7.52 ns (40 ns in shift)       everything but the ring
+ring_clk    ring_clk    100 ns, asynchronous to clk    ring node
+==========  ==========  =============================  ==========================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on every clock. Each
+reset port goes through ``xtc_reset_sync`` (two flops, assertion and release
+both synchronous), so both clocks must run during reset. The minimum low time
+is 16 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. Sixteen
+cycles cover the two synchronizer flops, the two-cycle SRAM pin pipeline of an
+access in flight and the output register, with margin. Four ring cycles cover
+the synchronizer and the node's two byte registers.
+
+The settings transfer is a four-phase handshake. The ring loads its transfer
+register only while both request and acknowledge are low and raises the
+request one ring cycle later. The core captures the data once per request and
+acknowledges. The register keeps its contents until the next load, so the core
+always samples settled data. A reset of either side abandons the handshake
+cleanly at any length, because the acknowledge follows the synchronized
+request and a new request is seen exactly once. What each side sees after a
+reset of one domain is given in the interface description, section Resets and
+start-up.
+
+=======  =====================  =================================  ==================================
+Mode     Clocks                 Case analysis                      Timed paths
+=======  =====================  =================================  ==================================
+func     clk 7.52, ring 100     test_mode 0, scan_en 0, BIST 0     functional
+mbist    clk 7.52, ring 100     test_mode 0, scan_en 0, BIST 1     BIST ports of every macro
+shift    clk 40 ns              test_mode 1 only                   shift and capture, with hold
+=======  =====================  =================================  ==================================
+
+In shift only test_mode is set by case analysis, and scan_en is left free.
+Capture paths are therefore timed at 40 ns with hold too, including the paths
+between core and ring registers, which share clk in test mode through
+``xtc_clock_mux``. In func and mbist the crossings between clk and ring_clk
+are asynchronous and get a datapath-only maximum delay of one core period
+(7.52 ns), with no hold check.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros total 826,124 um^2 (8 x 784.48 x 64.36, 4 x 784.48 x 118.78 and
+1 x 416.64 x 118.78). With a standard-cell area S after scan replacement, the
+core area at 53% utilization is A = (826,124 + S) / 0.53, the width is
+sqrt(1.3 A) and the height sqrt(A / 1.3). The architecture estimate S = 0.65 mm^2
+gives A = 2.785 mm^2, about 1,903 x 1,464 um. The first synthesis fixes S and
+the outline is frozen with the RTL.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 784 um macros stand in two columns flush with the west and east core
+edges. At 1,903 um width they leave a spine of 334 um. The macro rows take
+3 x 118.78 + 4 x 64.36 = 614 um of the height, leaving 850 um for channels.
+
+==================  ============  ======  =====================================================
+Band                Macros        Height  Logic
+==================  ============  ======  =====================================================
+north band          none          60      read-sample input registers, clk entry
+row 1, R0           WB0, WB1      119
+channel B                         250     bin processor, weight update at the WB pin edges
+row 2, MX           SA, SE        119
+row 3, R0           TB0, TB1      64
+channel C1                        170     bank registers of TB0..TB3, framer, wr_* pins (west)
+row 4, MX           TB2, TB3      64
+row 5, R0           TB4, TB5      64
+channel C2                        170     bank registers of TB4..TB7
+row 6, MX           TB6, TB7      64
+south band, MX      DL (west)     119     subtractor, output registers (beside DL)
+spare                             90
+==================  ============  ======  =====================================================
+
+Rows 2 and 3, and rows 4 and 5, stand back to back. The butterflies, crossbar
+and sequencer sit in the spine between C1 and C2. The ring node and test ports
+sit at the east end of channel B. The pass-through registers sit in the spine
+near mid-height so that each flight is about 700 um.
+
+SRAM timing
+~~~~~~~~~~~
+
+Figures from the kit's Liberty files
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``, 64x64 at
+slow_1p08V_125C and fast_1p32V_m55C; 256x64 and 256x32 agree within 0.03 ns):
+
+============================================  =================  ============
+Arc                                           Slow               Fast
+============================================  =================  ============
+A_CLK to A_DOUT (0.11 ns clock slew, 10 fF)   5.22 ns            about 2.0 ns
+A_DIN hold (sharp slews)                      1.05 ns            0.48 ns max
+A_ADDR hold                                   0.85 to 1.02 ns    0.64 ns max
+A_MEN setup, largest table entry              0.97 ns            0.51 ns
+============================================  =================  ============
+
+The scan flops in front of the pins have a clock-to-output of about 0.32 ns
+(slow) and 0.15 ns (fast). The macro clock pins are therefore fed from the
+trunk about 0.9 ns (slow) and 0.45 ns (fast) ahead of the registers around
+them. With advance a, the budgets are:
+
+* Read: 7.52 + a - 5.22 - 0.22 - 0.15 (capture setup) = 1.93 + a, so 2.8 ns at
+  a = 0.9, for the wire from A_DOUT to the capture register, which has no
+  logic in between.
+* Pin setup: 7.52 - a - 0.97 - 0.22 - 0.45 (launch and wire) = 3.9 ns.
+* Pin hold, slow: 0.32 - (1.06 - 0.9) - 0.05 = +0.11 ns. Fast:
+  0.15 - (0.41 - 0.45) - 0.05 = +0.14 ns. Where the advance falls short, delay
+  cells at the pin edges repair hold (about 900 pins at most).
+
+Ports
+~~~~~
+
+Every input is registered at the boundary and every output leaves from a
+register, except cs_ready, which drives the output register's load enable.
+Budgets are from the mean clock arrival, with 0.22 ns uncertainty:
+
+===============  ===========  ====================================
+Interface        Port delay   Internal budget
+===============  ===========  ====================================
+wr_* (west)      3.0 ns       4.3 ns
+rd_* (north)     3.4 ns       3.9 ns
+pt_in, pt_out    4.1 ns       3.2 ns
+cs_* (south)     3.8 ns       3.5 ns, also for cs_ready to enable
+ring_* (east)    40 ns        59.8 ns
+test ports       3.0 ns       4.3 ns in func, 40 ns period in shift
+===============  ===========  ====================================
+
+Open items
+----------
+
+Weight tail drift
+~~~~~~~~~~~~~~~~~
+
+The constraint (C, zero tail, F) makes the gradient's taps 32..63 zero only in
+exact arithmetic. Rounding in the butterflies and in separation leaves a small
+random term in G' at every update, and nothing pulls the weights' tail (taps
+32..63 in the time domain) back, because the gradient never sees it. The same
+holds for bins that a periodic writer pattern does not excite. With unbiased
+rounding the term has no mean, so the tail performs a random walk and its
+energy grows linearly with the number of blocks.
+
+The tail run (``python3 model/test_model.py --tail 100000``, step 24, random
+writer bits and read samples uniform over the full 8-bit range, four lanes)
+gives the energy of the weights' taps per pair, in read LSB^2 per writer bit:
+
+=========  ===========  ===========
+Blocks     Tail energy  Head energy
+=========  ===========  ===========
+1,000      8.64e-07     0.05
+3,162      2.55e-06     0.14
+10,000     8.33e-06     0.30
+31,623     2.41e-05     0.40
+100,000    7.48e-05     0.39
+=========  ===========  ===========
+
+The tail grows about linearly (a fitted exponent of 0.97), from 8.3e-6 LSB^2
+at 10^4 blocks (0.1 s) to 7.5e-5 LSB^2 at 10^5 blocks (1 s). One hour at one
+block every 1,280 cycles is 3.7 x 10^8 blocks, where the fit gives 0.22 LSB^2
+per pair and exactly linear growth from 10^5 blocks gives 0.28 LSB^2. The head
+(taps 0..31) settles by about 3 x 10^4 blocks at 0.4 LSB^2, which is the
+gradient noise of the full-scale random read samples, and does not grow.
+
+A tail tap adds its energy as noise to its victim's output. After one hour a
+victim with three pairs would therefore carry about 0.7 to 0.8 LSB^2 on top of
+its noise floor of about 4 LSB^2, and the excess keeps growing linearly. The
+canceller is fine for runs of minutes and degrades slowly over hours of
+continuous adaptation. A core reset or an MBIST run clears every weight and
+the drift with it, and a pair-map change clears the changed pairs. We have not
+measured how the rate depends on the error level, because this run uses
+full-scale random read samples. The risk stays open until a fix is chosen,
+for example a periodic pass of W itself through the constraint.
