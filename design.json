@@ -9,6 +9,7 @@
     "rtl/xtc_bin_pack.sv",
     "rtl/xtc_bin_processor.sv",
     "rtl/xtc_bin_writer.sv",
+    "rtl/xtc_booth_multiplier.sv",
     "rtl/xtc_butterfly.sv",
     "rtl/xtc_clock_gate.sv",
     "rtl/xtc_clock_mux.sv",

@@ -40,7 +40,6 @@ module xtc_bin_frontend (
   logic        issue_pass;
   logic [6:0]  issue_index;
   logic        issue_end;
-  logic        read_gap;
   logic        return_pass;
   logic [6:0]  return_index;
   logic        return_end;
@@ -152,18 +151,7 @@ module xtc_bin_frontend (
     endcase
   end
 
-  // For the updates we leave a free cycle after each read, so that the
-  // store writes take at most half of the error store's cycles and the lanes
-  // can read it in between.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_gap <= 1'b0;
-    end else begin
-      read_gap <= read_take & (mode == FETCH_UPDATE12 || mode == FETCH_UPDATE3);
-    end
-  end
-
-  assign read_valid = active & ~issue_end & ~read_gap;
+  assign read_valid = active & ~issue_end;
   assign read_bank  = bank_of(issue_pair, issue_word);
   assign read_addr  = addr_of(issue_region, issue_word);
 

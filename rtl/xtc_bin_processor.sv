@@ -47,6 +47,13 @@ module xtc_bin_processor (
   logic [1:0]   token_ready;
   logic [1:0]   token_grant;
   logic         token_last;
+  logic         update;
+  logic         block_par;
+  logic         stage_half;
+  logic         store_even;
+  logic         store_busy_sa;
+  logic         store_busy_se;
+  logic [63:0]  even_se_rdata;
   logic         token_sa;
   logic         token_se;
   logic [7:0]   grant_sa_addr;
@@ -149,7 +156,7 @@ module xtc_bin_processor (
       .token_se_addr (token_se_addr[lane]),
       .token_grant   (token_grant[lane]),
       .sa_rdata      (sa_rdata),
-      .se_rdata      (se_rdata),
+      .se_rdata      (lane ? se_rdata : even_se_rdata),
       .wb_req        (wb_req[lane]),
       .wb_we         (wb_we[lane]),
       .wb_addr       (wb_addr[lane]),
@@ -164,13 +171,27 @@ module xtc_bin_processor (
   // token grant, one store read per cycle, front end writes first
   assign token_sa = (op == BP_REPLICA) || (op == BP_GRADIENT);
   assign token_se = (op != BP_REPLICA);
+  assign update   = (op == BP_UPDATE12) || (op == BP_UPDATE3);
 
-  assign token_ready[0] = token_request[0] & ~(store_write & ((store_error & token_se) | (~store_error & token_sa)));
-  assign token_ready[1] = token_request[1] & ~(store_write & ((store_error & token_se) | (~store_error & token_sa)));
+  // An update stages the gains of even bins in the aggressor store and those
+  // of odd bins in the error store, so each lane reads its own store and
+  // waits only for the front end's writes of its own bins. The aggressor
+  // half used must hold no live spectra, which follows from the command
+  // order: update12 comes after the next block's replica, so only half par is
+  // free, and update3 comes between gradient and replica, so both are.
+  assign stage_half    = (op == BP_UPDATE12) ? block_par : ~block_par;
+  assign store_even    = ~store_addr[0];
+  assign store_busy_sa = store_write & (update ? store_even : (~store_error & token_sa));
+  assign store_busy_se = store_write & (update ? ~store_even : (store_error & token_se));
+
+  assign token_ready[0] = token_request[0] & ~(update ? store_busy_sa : (store_busy_sa | store_busy_se));
+  assign token_ready[1] = token_request[1] & ~(update ? store_busy_se : (store_busy_sa | store_busy_se));
 
   always_comb begin
     token_grant = 2'b00;
-    if (token_ready[0] && (!token_ready[1] || !token_last)) begin
+    if (update) begin
+      token_grant = token_ready;
+    end else if (token_ready[0] && (!token_ready[1] || !token_last)) begin
       token_grant = 2'b01;
     end else if (token_ready[1]) begin
       token_grant = 2'b10;
@@ -180,8 +201,14 @@ module xtc_bin_processor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_last <= 1'b0;
-    end else if (token_grant != 2'b00) begin
-      token_last <= token_grant[0];
+      block_par  <= 1'b0;
+    end else begin
+      if (token_grant != 2'b00) begin
+        token_last <= token_grant[0];
+      end
+      if (cmd_start && !running) begin
+        block_par <= cmd_par;
+      end
     end
   end
 
@@ -196,21 +223,42 @@ module xtc_bin_processor (
     se_req  = 1'b0;
     se_we   = 1'b0;
     se_addr = grant_se_addr;
-    if (store_write && !store_error) begin
-      sa_req  = 1'b1;
-      sa_we   = 1'b1;
-      sa_addr = store_addr;
-    end else if ((token_grant != 2'b00) && token_sa) begin
-      sa_req = 1'b1;
-    end
-    if (store_write && store_error) begin
-      se_req  = 1'b1;
-      se_we   = 1'b1;
-      se_addr = store_addr;
-    end else if ((token_grant != 2'b00) && token_se) begin
-      se_req = 1'b1;
+    if (update) begin
+      sa_addr = {stage_half, token_se_addr[0][7], token_se_addr[0][5:0]};
+      se_addr = token_se_addr[1];
+      if (store_write && store_even) begin
+        sa_req  = 1'b1;
+        sa_we   = 1'b1;
+        sa_addr = {stage_half, store_addr[7], store_addr[5:0]};
+      end else begin
+        sa_req = token_grant[0];
+      end
+      if (store_write && !store_even) begin
+        se_req  = 1'b1;
+        se_we   = 1'b1;
+        se_addr = store_addr;
+      end else begin
+        se_req = token_grant[1];
+      end
+    end else begin
+      if (store_write && !store_error) begin
+        sa_req  = 1'b1;
+        sa_we   = 1'b1;
+        sa_addr = store_addr;
+      end else if ((token_grant != 2'b00) && token_sa) begin
+        sa_req = 1'b1;
+      end
+      if (store_write && store_error) begin
+        se_req  = 1'b1;
+        se_we   = 1'b1;
+        se_addr = store_addr;
+      end else if ((token_grant != 2'b00) && token_se) begin
+        se_req = 1'b1;
+      end
     end
   end
+
+  assign even_se_rdata = update ? sa_rdata : se_rdata;
 
   xtc_sram_256x64 u_sa (
     .clk        (clk),
