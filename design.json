@@ -20,6 +20,7 @@
     "rtl/xtc_framer.sv",
     "rtl/xtc_mbist.sv",
     "rtl/xtc_passthrough.sv",
+    "rtl/xtc_prefix_adder.sv",
     "rtl/xtc_read_crossbar.sv",
     "rtl/xtc_reset_sync.sv",
     "rtl/xtc_ring.sv",

@@ -19,7 +19,6 @@ module xtc_bin_frontend (
   input  logic               aux_rvalid,
   input  logic [63:0]        aux_rdata,
   output logic               store_write,
-  output logic               store_error,
   output logic [7:0]         store_addr,
   output logic [63:0]        store_wdata,
   output logic [6:0]         progress
@@ -333,7 +332,6 @@ module xtc_bin_frontend (
   end
 
   assign store_write = write_first | write_second;
-  assign store_error = (mode != FETCH_REPLICA);
   assign store_addr  = write_first ? first_addr : second_addr;
   assign store_wdata = write_first ? first_word : second_word;
 

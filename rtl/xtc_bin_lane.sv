@@ -37,6 +37,7 @@ module xtc_bin_lane #(
   import xtc_pkg::*;
 
   localparam int STAGES = 8;
+  localparam int SLOTS  = 3;
 
   typedef enum logic [2:0] {
     LANE_IDLE     = 3'd0,
@@ -97,9 +98,13 @@ module xtc_bin_lane #(
   logic [63:0] update_result;
 
   logic        product_valid;
-  logic [1:0]  product_entry;
   logic        finalize;
   logic [3:0]  touched;
+  logic [3:0]  touched_next;
+  logic [1:0]  next_entry;
+  logic        next_finalize;
+  logic [1:0]  base_entry;
+  logic        base_from_acc;
   logic [35:0] bias;
   logic signed [35:0] acc_re [4];
   logic signed [35:0] acc_im [4];
@@ -109,10 +114,10 @@ module xtc_bin_lane #(
   logic signed [35:0] sum_im;
   logic [3:0]  acc_clk;
   logic [1:0]  reserved;
-  logic        finalize_slot;
-  logic        take_slot;
-  logic [1:0]  slot_valid;
-  logic [111:0] slot_results [2];
+  logic [1:0]  finalize_slot;
+  logic [1:0]  take_slot;
+  logic [SLOTS-1:0] slot_valid;
+  logic [111:0] slot_results [SLOTS];
   logic [111:0] result_next;
 
   // command
@@ -183,7 +188,7 @@ module xtc_bin_lane #(
   // An update token holds the weight port at +1 and +3 (reads) and +4 and +6
   // (writes), so the next one may follow at +4 or from +6 on, never at +5.
   assign spacing_ok    = update ? (since_grant == 3'd4 || since_grant >= 3'd6) : (since_grant >= 3'd2);
-  assign token_request = issuing && spacing_ok && staged && (update || !step_end || reserved != 2'd2);
+  assign token_request = issuing && spacing_ok && staged && (update || !step_end || reserved != 2'(SLOTS));
   assign token_sa_addr = {block_par, pair_entry[1:0], bin[4:0]};
   assign token_se_addr = update ? {pass[0], 1'b1, bin} : {block_par, 1'b0, pair_entry[2], bin[4:0]};
 
@@ -370,27 +375,54 @@ module xtc_bin_lane #(
 
   // accumulate
   assign product_valid = (replica | gradient) & (stage_valid[5] | stage_valid[6]);
-  assign product_entry = stage_valid[6] ? {1'b1, stage_channel[6]} : {1'b0, stage_channel[5]};
   assign finalize      = (replica | gradient) & stage_valid[7] & stage_last[7];
   assign bias          = replica ? 36'd1024 : 36'd2;
 
+  // The accumulator entry and whether it starts from the bias are registered
+  // one cycle ahead, so the accumulate cycle holds only a mux and the add.
+  assign next_entry    = stage_valid[5] ? {1'b1, stage_channel[5]} : {1'b0, stage_channel[4]};
+  assign next_finalize = (replica | gradient) & stage_valid[6] & stage_last[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_entry    <= '0;
+      base_from_acc <= 1'b0;
+    end else begin
+      base_entry    <= next_entry;
+      base_from_acc <= touched_next[next_entry] & ~next_finalize;
+    end
+  end
+
   always_comb begin
-    if (touched[product_entry] && !finalize) begin
-      base_re = acc_re[product_entry];
-      base_im = acc_im[product_entry];
+    if (base_from_acc) begin
+      base_re = acc_re[base_entry];
+      base_im = acc_im[base_entry];
     end else begin
       base_re = bias;
       base_im = bias;
     end
   end
 
-  assign sum_re = base_re + 36'(signed'(mult_re));
-  assign sum_im = base_im + 36'(signed'(mult_im));
+  xtc_prefix_adder #(
+    .WIDTH (36)
+  ) u_add_re (
+    .a   (base_re),
+    .b   (36'(signed'(mult_re))),
+    .sum (sum_re)
+  );
+
+  xtc_prefix_adder #(
+    .WIDTH (36)
+  ) u_add_im (
+    .a   (base_im),
+    .b   (36'(signed'(mult_im))),
+    .sum (sum_im)
+  );
 
   for (genvar e = 0; e < 4; e++) begin : g_acc
     xtc_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (product_valid && product_entry == 2'(e)),
+      .enable      (product_valid && base_entry == 2'(e)),
       .test_enable (cg_test_en),
       .gated_clk   (acc_clk[e])
     );
@@ -407,13 +439,20 @@ module xtc_bin_lane #(
     assign acc_im[e] = entry_im;
   end
 
+  always_comb begin
+    touched_next = touched;
+    if (finalize) begin
+      touched_next = product_valid ? (4'd1 << base_entry) : 4'd0;
+    end else if (product_valid) begin
+      touched_next = touched | (4'd1 << base_entry);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       touched <= '0;
-    end else if (finalize) begin
-      touched <= product_valid ? (4'd1 << product_entry) : 4'd0;
-    end else if (product_valid) begin
-      touched <= touched | (4'd1 << product_entry);
+    end else begin
+      touched <= touched_next;
     end
   end
 
@@ -460,16 +499,17 @@ module xtc_bin_lane #(
     assign result_next[28*e +: 28] = {clipped_im, clipped_re};
   end
 
-  // Two result slots let the lane run one super step ahead of the writer. The
-  // last token of a step is held back until a slot is free, counting steps
+  // Three result slots let the lane run two super steps ahead of the writer,
+  // which covers the pipeline latency while the writer waits for bank grants.
+  // The last token of a step is held back until a slot is free, counting steps
   // still in the pipeline, because finalize comes eight cycles after issue.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic          slot_clk;
     logic [111:0]  slot_result;
 
     xtc_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (finalize && (finalize_slot == 1'(slot))),
+      .enable      (finalize && (finalize_slot == 2'(slot))),
       .test_enable (cg_test_en),
       .gated_clk   (slot_clk)
     );
@@ -484,19 +524,19 @@ module xtc_bin_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved      <= '0;
-      finalize_slot <= 1'b0;
-      take_slot     <= 1'b0;
+      finalize_slot <= '0;
+      take_slot     <= '0;
       slot_valid    <= '0;
     end else begin
       if (start) begin
-        finalize_slot <= 1'b0;
-        take_slot     <= 1'b0;
+        finalize_slot <= '0;
+        take_slot     <= '0;
       end else begin
         if (finalize) begin
-          finalize_slot <= ~finalize_slot;
+          finalize_slot <= (finalize_slot == 2'(SLOTS - 1)) ? 2'd0 : finalize_slot + 2'd1;
         end
         if (result_take) begin
-          take_slot <= ~take_slot;
+          take_slot <= (take_slot == 2'(SLOTS - 1)) ? 2'd0 : take_slot + 2'd1;
         end
       end
 
@@ -506,10 +546,10 @@ module xtc_bin_lane #(
         reserved <= reserved - 2'd1;
       end
 
-      for (int i = 0; i < 2; i++) begin
-        if (finalize && finalize_slot == 1'(i)) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (finalize && finalize_slot == 2'(i)) begin
           slot_valid[i] <= 1'b1;
-        end else if (result_take && take_slot == 1'(i)) begin
+        end else if (result_take && take_slot == 2'(i)) begin
           slot_valid[i] <= 1'b0;
         end
       end

@@ -35,7 +35,6 @@ module xtc_bin_processor (
   logic [5:0]   read_addr;
   logic         read_take;
   logic         store_write;
-  logic         store_error;
   logic [7:0]   store_addr;
   logic [63:0]  store_wdata;
   logic [6:0]   progress;
@@ -48,16 +47,10 @@ module xtc_bin_processor (
   logic [1:0]   token_grant;
   logic         token_last;
   logic         update;
-  logic         block_par;
-  logic         stage_half;
   logic         store_even;
-  logic         store_busy_sa;
-  logic         store_busy_se;
-  logic [63:0]  even_se_rdata;
-  logic         token_sa;
-  logic         token_se;
-  logic [7:0]   grant_sa_addr;
-  logic [7:0]   grant_se_addr;
+  logic         replica;
+  logic         split;
+  logic [1:0]   lane_store_busy;
   logic [1:0]   wb_req;
   logic [1:0]   wb_we;
   logic [7:0]   wb_addr  [2];
@@ -74,10 +67,16 @@ module xtc_bin_processor (
   logic [63:0]  write_data;
   logic         write_take;
 
+  logic         sa_read;
+  logic [7:0]   sa_read_addr;
+  logic         sa_write;
   logic         sa_req;
   logic         sa_we;
   logic [7:0]   sa_addr;
   logic [63:0]  sa_rdata;
+  logic         se_read;
+  logic [7:0]   se_read_addr;
+  logic         se_write;
   logic         se_req;
   logic         se_we;
   logic [7:0]   se_addr;
@@ -130,7 +129,6 @@ module xtc_bin_processor (
     .aux_rvalid  (aux_rvalid),
     .aux_rdata   (aux_rdata),
     .store_write (store_write),
-    .store_error (store_error),
     .store_addr  (store_addr),
     .store_wdata (store_wdata),
     .progress    (progress)
@@ -155,8 +153,8 @@ module xtc_bin_processor (
       .token_sa_addr (token_sa_addr[lane]),
       .token_se_addr (token_se_addr[lane]),
       .token_grant   (token_grant[lane]),
-      .sa_rdata      (sa_rdata),
-      .se_rdata      (lane ? se_rdata : even_se_rdata),
+      .sa_rdata      (lane ? sa_rdata : se_rdata),
+      .se_rdata      (lane ? se_rdata : sa_rdata),
       .wb_req        (wb_req[lane]),
       .wb_we         (wb_we[lane]),
       .wb_addr       (wb_addr[lane]),
@@ -168,28 +166,36 @@ module xtc_bin_processor (
     );
   end
 
-  // token grant, one store read per cycle, front end writes first
-  assign token_sa = (op == BP_REPLICA) || (op == BP_GRADIENT);
-  assign token_se = (op != BP_REPLICA);
+  // token grant
   assign update   = (op == BP_UPDATE12) || (op == BP_UPDATE3);
+  assign replica  = (op == BP_REPLICA);
+  assign split    = update | replica;
+  assign store_even = ~store_addr[0];
 
-  // An update stages the gains of even bins in the aggressor store and those
-  // of odd bins in the error store, so each lane reads its own store and
-  // waits only for the front end's writes of its own bins. The aggressor
-  // half used must hold no live spectra, which follows from the command
-  // order: update12 comes after the next block's replica, so only half par is
-  // free, and update3 comes between gradient and replica, so both are.
-  assign stage_half    = (op == BP_UPDATE12) ? block_par : ~block_par;
-  assign store_even    = ~store_addr[0];
-  assign store_busy_sa = store_write & (update ? store_even : (~store_error & token_sa));
-  assign store_busy_se = store_write & (update ? ~store_even : (store_error & token_se));
+  // Words of even bins live in one store and those of odd bins in the other,
+  // so that in a replica or an update each lane reads its own store and waits
+  // only for the front end's writes of its own bins. Aggressor words of even
+  // bins go to the error store and those of odd bins to the aggressor store.
+  // The gradient stores the error words the other way round, and each of its
+  // tokens reads both stores. Gains are staged at the address of their bin
+  // with bit 6 set. Only the aggressor words stay live from a replica to the
+  // next gradient, and their bin parity differs from that of the error words
+  // and gains in the same store, so no command overwrites them.
+  always_comb begin
+    if (split) begin
+      lane_store_busy[0] = store_write & store_even;
+      lane_store_busy[1] = store_write & ~store_even;
+    end else begin
+      lane_store_busy[0] = store_write;
+      lane_store_busy[1] = store_write;
+    end
+  end
 
-  assign token_ready[0] = token_request[0] & ~(update ? store_busy_sa : (store_busy_sa | store_busy_se));
-  assign token_ready[1] = token_request[1] & ~(update ? store_busy_se : (store_busy_sa | store_busy_se));
+  assign token_ready = token_request & ~lane_store_busy;
 
   always_comb begin
     token_grant = 2'b00;
-    if (update) begin
+    if (split) begin
       token_grant = token_ready;
     end else if (token_ready[0] && (!token_ready[1] || !token_last)) begin
       token_grant = 2'b01;
@@ -201,64 +207,43 @@ module xtc_bin_processor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_last <= 1'b0;
-      block_par  <= 1'b0;
-    end else begin
-      if (token_grant != 2'b00) begin
-        token_last <= token_grant[0];
-      end
-      if (cmd_start && !running) begin
-        block_par <= cmd_par;
-      end
+    end else if (token_grant != 2'b00) begin
+      token_last <= token_grant[0];
     end
   end
-
-  assign grant_sa_addr = token_grant[1] ? token_sa_addr[1] : token_sa_addr[0];
-  assign grant_se_addr = token_grant[1] ? token_se_addr[1] : token_se_addr[0];
 
   // spectrum stores
   always_comb begin
-    sa_req  = 1'b0;
-    sa_we   = 1'b0;
-    sa_addr = grant_sa_addr;
-    se_req  = 1'b0;
-    se_we   = 1'b0;
-    se_addr = grant_se_addr;
-    if (update) begin
-      sa_addr = {stage_half, token_se_addr[0][7], token_se_addr[0][5:0]};
-      se_addr = token_se_addr[1];
-      if (store_write && store_even) begin
-        sa_req  = 1'b1;
-        sa_we   = 1'b1;
-        sa_addr = {stage_half, store_addr[7], store_addr[5:0]};
-      end else begin
-        sa_req = token_grant[0];
+    case (op)
+      BP_REPLICA: begin
+        sa_read      = token_grant[1];
+        sa_read_addr = token_sa_addr[1];
+        se_read      = token_grant[0];
+        se_read_addr = token_sa_addr[0];
       end
-      if (store_write && !store_even) begin
-        se_req  = 1'b1;
-        se_we   = 1'b1;
-        se_addr = store_addr;
-      end else begin
-        se_req = token_grant[1];
+      BP_GRADIENT: begin
+        sa_read      = token_grant != 2'b00;
+        sa_read_addr = token_grant[0] ? token_se_addr[0] : token_sa_addr[1];
+        se_read      = token_grant != 2'b00;
+        se_read_addr = token_grant[0] ? token_sa_addr[0] : token_se_addr[1];
       end
-    end else begin
-      if (store_write && !store_error) begin
-        sa_req  = 1'b1;
-        sa_we   = 1'b1;
-        sa_addr = store_addr;
-      end else if ((token_grant != 2'b00) && token_sa) begin
-        sa_req = 1'b1;
+      default: begin
+        sa_read      = token_grant[0];
+        sa_read_addr = token_se_addr[0];
+        se_read      = token_grant[1];
+        se_read_addr = token_se_addr[1];
       end
-      if (store_write && store_error) begin
-        se_req  = 1'b1;
-        se_we   = 1'b1;
-        se_addr = store_addr;
-      end else if ((token_grant != 2'b00) && token_se) begin
-        se_req = 1'b1;
-      end
-    end
+    endcase
   end
 
-  assign even_se_rdata = update ? sa_rdata : se_rdata;
+  assign sa_write = store_write & (replica ? ~store_even : store_even);
+  assign se_write = store_write & (replica ? store_even : ~store_even);
+  assign sa_req   = sa_write | sa_read;
+  assign sa_we    = sa_write;
+  assign sa_addr  = sa_write ? store_addr : sa_read_addr;
+  assign se_req   = se_write | se_read;
+  assign se_we    = se_write;
+  assign se_addr  = se_write ? store_addr : se_read_addr;
 
   xtc_sram_256x64 u_sa (
     .clk        (clk),

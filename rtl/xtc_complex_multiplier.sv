@@ -40,6 +40,8 @@ module xtc_complex_multiplier (
   logic [32:0]        re_level2 [2];
   logic [32:0]        im_level1 [2];
   logic [32:0]        im_level2 [2];
+  logic [32:0]        re_sum;
+  logic [32:0]        im_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,6 +115,22 @@ module xtc_complex_multiplier (
   assign im_level2[0] = im_level1[0] ^ im_level1[1] ^ carry_q[2];
   assign im_level2[1] = {(im_level1[0][31:0] & im_level1[1][31:0]) | (im_level1[0][31:0] & carry_q[2][31:0]) | (im_level1[1][31:0] & carry_q[2][31:0]), 1'b0};
 
+  xtc_prefix_adder #(
+    .WIDTH (33)
+  ) u_re_add (
+    .a   (re_level2[0]),
+    .b   (re_level2[1]),
+    .sum (re_sum)
+  );
+
+  xtc_prefix_adder #(
+    .WIDTH (33)
+  ) u_im_add (
+    .a   (im_level2[0]),
+    .b   (im_level2[1]),
+    .sum (im_sum)
+  );
+
   xtc_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (valid_pipe[1]),
@@ -121,8 +139,8 @@ module xtc_complex_multiplier (
   );
 
   always_ff @(posedge sum_clk) begin
-    out_re <= re_level2[0] + re_level2[1];
-    out_im <= im_level2[0] + im_level2[1];
+    out_re <= re_sum;
+    out_im <= im_sum;
   end
 
 endmodule

@@ -9,11 +9,15 @@ module xtc_weight_update (
   output logic [63:0] result
 );
 
-  logic               step_clk;
-  logic signed [37:0] step_re;
-  logic signed [37:0] step_im;
-  logic signed [37:0] sum_re;
-  logic signed [37:0] sum_im;
+  // The step clamp keeps the shift at or below 31 - STEP_MIN, so the shifted
+  // gradient fits this width.
+  localparam int STEP_BITS = 16 + 31 - xtc_pkg::STEP_MIN;
+
+  logic                       step_clk;
+  logic signed [STEP_BITS-1:0] step_re;
+  logic signed [STEP_BITS-1:0] step_im;
+  logic [32:0]                 sum_re;
+  logic [32:0]                 sum_im;
 
   // The step shift is taken one cycle ahead, so the cycle from the weight
   // capture register to the write-data register holds only the add.
@@ -25,25 +29,38 @@ module xtc_weight_update (
   );
 
   always_ff @(posedge step_clk) begin
-    step_re <= 38'(signed'(gradient[15:0])) <<< shift;
-    step_im <= 38'(signed'(gradient[31:16])) <<< shift;
+    step_re <= STEP_BITS'(signed'(gradient[15:0])) <<< shift;
+    step_im <= STEP_BITS'(signed'(gradient[31:16])) <<< shift;
   end
 
   // saturating add
-  assign sum_re = 38'(signed'(weight[31:0])) + step_re;
-  assign sum_im = 38'(signed'(weight[63:32])) + step_im;
+  xtc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_re (
+    .a   (33'(signed'(weight[31:0]))),
+    .b   (33'(step_re)),
+    .sum (sum_re)
+  );
+
+  xtc_prefix_adder #(
+    .WIDTH (33)
+  ) u_add_im (
+    .a   (33'(signed'(weight[63:32]))),
+    .b   (33'(step_im)),
+    .sum (sum_im)
+  );
 
   always_comb begin
-    if (sum_re[37:31] == {7{sum_re[37]}}) begin
+    if (sum_re[32] == sum_re[31]) begin
       result[31:0] = sum_re[31:0];
     end else begin
-      result[31:0] = {sum_re[37], {31{~sum_re[37]}}};
+      result[31:0] = {sum_re[32], {31{~sum_re[32]}}};
     end
 
-    if (sum_im[37:31] == {7{sum_im[37]}}) begin
+    if (sum_im[32] == sum_im[31]) begin
       result[63:32] = sum_im[31:0];
     end else begin
-      result[63:32] = {sum_im[37], {31{~sum_im[37]}}};
+      result[63:32] = {sum_im[32], {31{~sum_im[32]}}};
     end
   end
 
