@@ -1,0 +1,155 @@
+# Kit views, corners and estimates read by every OpenROAD stage
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set constraints constraints
+set_thread_count $::env(NUM_THREADS)
+
+set sram_masters {
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# physical views, only for a session that starts from the netlist
+proc read_physical_views {} {
+  global kit sram_masters
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# wire estimates from the technology LEF
+proc set_wire_estimates {} {
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# timing views, slow and fast, SRAMs in both
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# cells the resizer must leave alone
+# The clock gates are instantiated by the RTL wrappers only. Delay cells are kept for hold repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
+
+# routing layers
+set signal_bottom_layer Metal1
+set signal_top_layer Metal5
+
+proc load_checkpoint {name} {
+  global build
+  read_db $build/$name.odb
+  set_wire_estimates
+}
+
+# A constraint that matches nothing stops the stage.
+proc read_mode {mode} {
+  global constraints
+  utl::teeStringBegin
+  read_sdc $constraints/$mode.sdc
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line {STA-(0349|0363|0366|0471)} $messages]
+  if {$misses} {
+    error "$mode.sdc: $misses constraints match nothing"
+  }
+}
+
+# rules that every stage from placement on must keep
+proc check_flow_rules {} {
+  set block [ord::get_db_block]
+  set failures {}
+
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set setup_report [utl::redirectStringEnd]
+  set lines [split $setup_report "\n"]
+  foreach line $lines {
+    if {[string match "Warning:*" $line]} {
+      lappend failures "timing setup: $line"
+    }
+  }
+  if {[llength $failures]} {
+    puts [join [lrange $lines 0 20] "\n"]
+  }
+
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro [$inst getName] leaves the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+      lappend failures "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend failures "macro [$inst getName] is not fixed"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+
+  foreach failure [lrange $failures 0 49] {
+    puts "FAIL $failure"
+  }
+  if {[llength $failures]} {
+    error "[llength $failures] flow rule failures"
+  }
+  puts "flow rules: clean"
+}
+
+# stage report: area, placement density and slow-corner timing of the mode in this session
+proc write_stage_report {stage mode} {
+  global build
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set macro_area 0.0
+  set cell_area 0.0
+  set cell_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+  set report [open $build/$stage.rpt w]
+  puts $report "stage $stage, mode $mode"
+  puts $report [format "core %.1f x %.1f um" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  puts $report [format "cells %d, cell area %.0f um2, macro area %.0f um2" $cell_count $cell_area $macro_area]
+  puts $report [format "utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  if {[llength [all_clocks]]} {
+    puts $report [format "%s slow setup WNS %.3f ns TNS %.3f ns" $mode \
+      [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+    puts $report [format "%s fast hold WNS %.3f ns" $mode [sta::worst_slack -min -corner fast]]
+  }
+  close $report
+  puts [exec cat $build/$stage.rpt]
+}

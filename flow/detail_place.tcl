@@ -1,0 +1,39 @@
+# Electrical repair, legal placement and setup repair before the clock tree
+source flow/common.tcl
+load_checkpoint place
+read_mode func
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+estimate_parasitics -placement
+
+# port buffers
+# buffer_ports leaves out the inputs under case analysis, so test_mode and scan_en get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port {test_mode scan_en} {
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# slew, capacitance and the fanout limit of 8
+# repair_design leaves nets alone that case analysis holds constant, and scan_en and test_mode are
+# constant in func although both switch in shift (scan_en reaches every flop). We lift their case
+# analysis while the nets are repaired.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+detailed_placement
+estimate_parasitics -placement
+
+# setup at the slow corner; hold waits for the clock tree
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 60
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+check_flow_rules
+
+write_db $build/detail_place.odb
+write_stage_report detail_place func

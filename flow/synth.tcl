@@ -1,0 +1,79 @@
+# Synthesis of the flat block xtc
+yosys -import
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set period_ps 7520
+
+# sources as listed in the design description
+set description [exec python3 -c {
+import json, sys
+d = json.load(open(sys.argv[1]))
+print(d["top"])
+print(" ".join(d["files"]))
+print(" ".join(d.get("inc") or []))
+print(" ".join(d.get("defines") or []))
+} $design_json]
+lassign [split $description "\n"] top files includes defines
+
+# Assertions are for simulation and proof, never cells.
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
+foreach dir $includes { lappend slang_args -I $dir }
+foreach define $defines { lappend slang_args -D $define }
+
+# kit cells and SRAM macros stay black boxes
+read_liberty -lib $stdcell_lib
+foreach macro {64x64 256x64 256x32} {
+  read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+read_slang {*}$slang_args {*}$files
+hierarchy -check -top $top
+
+# The pin registers of every SRAM wrapper see the same BIST broadcast, and a flat optimization would
+# merge them into one flop that drives all 13 macros. We keep the port module whole until mapping is
+# done, so each macro keeps its own registers at its pins.
+setattr -mod -set keep_hierarchy 1 xtc_sram_port*
+synth -top $top -flatten -booth -noabc
+opt_clean -purge
+
+# flops
+# Every register maps to sg13g2_dfrbpq_1, whose scan twin sg13g2_sdfrbpq_1 the scan stage swaps in.
+# Registers without reset get RESET_B tied high.
+dfflibmap -liberty $stdcell_lib -dont_use sg13g2_dfrbp_* -dont_use sg13g2_dfrbpq_2 -dont_use sg13g2_sdf*
+opt
+
+# combinational mapping against the slow corner
+set abc_constraints $build/abc.constr
+set constraint_file [open $abc_constraints w]
+puts $constraint_file "set_driving_cell sg13g2_buf_4"
+puts $constraint_file "set_load 10.0"
+close $constraint_file
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_dlygate4sd*}
+set abc_dont_use {}
+foreach cell $dont_use { lappend abc_dont_use -dont_use $cell }
+abc -liberty $stdcell_lib -D $period_ps -constr $abc_constraints {*}$abc_dont_use
+opt_clean
+
+setattr -mod -unset keep_hierarchy xtc_sram_port*
+flatten
+opt_clean -purge
+
+# constants, names and netlist form
+setundef -zero
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+splitnets -format __
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# Flops take the name of the register they hold (u_engine.u_tb0.mem_bist_en_reg), so constraints and
+# later stages can find them in the flat layout.
+yosys rename -wire -suffix _reg t:sg13g2_dfrbpq_1
+check -assert
+stat -liberty $stdcell_lib
+tee -o $build/synth_stat.txt stat -liberty $stdcell_lib
+
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
