@@ -1,10 +1,12 @@
 // Bank access for the auxiliary clients (0 framer, 1 bin processor, 2 subtractor).
-// Requests are granted in fixed priority, lowest client first, on banks the butterflies
-// leave free in the next cycle: one read and up to two writes, all to different banks.
-// A granted request is registered here and reaches its bank one cycle later, because
-// the clients sit far from the banks. Read data come from the bank capture registers
-// through an 8:1 multiplexer into aux_rdata: grant in cycle t, aux_rdata and aux_rvalid
-// in cycle t+5.
+// Each client has a two-entry queue here whose ready is a register, so aux_gnt is just
+// the request valid and that ready, and no far client waits on the arbiter in the same
+// cycle. The queue heads are granted in fixed priority, lowest client first, on banks the
+// butterflies leave free in the next cycle: one read and up to two writes, all to
+// different banks. A client's requests reach the banks in its own order. Read data come
+// from the bank capture registers through an 8:1 multiplexer into aux_rdata, at the
+// earliest six cycles after aux_gnt (grant in cycle t, aux_rvalid in cycle t+6), later
+// when the head has to wait for a free bank or a higher client.
 module xtc_aux_arbiter (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,6 +16,9 @@ module xtc_aux_arbiter (
   output logic              aux_gnt   [3],
   output logic              aux_rvalid[3],
   output logic [63:0]       aux_rdata,
+
+  input  logic              grp_start,
+  output logic              aux_hold,
 
   input  logic [7:0]        busy_next,
   input  logic [63:0]       bank_rdata [8],
@@ -31,15 +36,19 @@ module xtc_aux_arbiter (
   output logic [63:0]       write1_wdata
 );
 
+  xtc_pkg::aux_req_t [2:0] head;
+  logic        head_valid [3];
   logic [2:0]  grant;
   logic [2:0]  read_grant;
   logic [2:0]  write_grant;
+  logic [2:0]  head_write;
   logic [7:0]  taken;
   logic        read_taken;
   logic [1:0]  writes;
   logic [1:0]  reader;
   logic [1:0]  first_writer;
   logic [1:0]  second_writer;
+  logic [2:0]  early;
 
   logic        second_valid;
   logic        write0_clk;
@@ -49,6 +58,85 @@ module xtc_aux_arbiter (
   logic [2:0]  return_bank   [3:1];
   logic        return_clk;
 
+  // client queues
+  for (genvar i = 0; i < 3; i++) begin : g_queue
+    xtc_pkg::aux_req_t entry;
+    xtc_pkg::aux_req_t tail;
+    logic              tail_valid;
+    logic              push;
+    logic              take;
+    logic              head_load;
+    logic              tail_load;
+    logic              head_clk;
+    logic              tail_clk;
+    logic              head_next;
+    logic              tail_next;
+    logic [1:0]        count_next;
+    logic [1:0]        ahead;
+
+    // The ready is the inverted tail valid, which is a register.
+    assign push       = aux_req[i].valid & ~tail_valid;
+    assign aux_gnt[i] = push;
+    assign take       = grant[i];
+
+    assign head_load = (push & (~head_valid[i] | take)) | (take & tail_valid);
+    assign tail_load = push & head_valid[i] & ~take;
+    assign head_next = (head_valid[i] & ~take) | tail_valid | push;
+    assign tail_next = ~take & (tail_valid | (push & head_valid[i]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid[i] <= 1'b0;
+        tail_valid    <= 1'b0;
+      end else begin
+        head_valid[i] <= head_next;
+        tail_valid    <= tail_next;
+      end
+    end
+
+    xtc_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (cg_test_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      entry <= (take & tail_valid) ? tail : aux_req[i];
+    end
+
+    xtc_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_load),
+      .test_enable (cg_test_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= aux_req[i];
+    end
+
+    // Entries queued up to a group start must reach their banks before the group's
+    // first read, because the client may have reported its writes done at grant time.
+    assign count_next = 2'(head_next) + 2'(tail_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead <= '0;
+      end else if (grp_start) begin
+        ahead <= count_next;
+      end else if (take && ahead != 2'd0) begin
+        ahead <= ahead - 2'd1;
+      end
+    end
+
+    assign early[i]      = ahead != 2'd0;
+    assign head[i]       = entry;
+    assign head_write[i] = entry.write;
+  end
+
+  assign aux_hold = |early;
+
   // fixed priority over free banks
   always_comb begin
     taken      = busy_next;
@@ -56,28 +144,24 @@ module xtc_aux_arbiter (
     writes     = 2'd0;
     grant      = 3'b000;
     for (int i = 0; i < 3; i++) begin
-      if (aux_req[i].valid && !taken[aux_req[i].bank]) begin
-        if (aux_req[i].write) begin
+      if (head_valid[i] && !taken[head[i].bank]) begin
+        if (head[i].write) begin
           if (writes != 2'd2) begin
-            grant[i]              = 1'b1;
-            writes                = writes + 2'd1;
-            taken[aux_req[i].bank] = 1'b1;
+            grant[i]            = 1'b1;
+            writes              = writes + 2'd1;
+            taken[head[i].bank] = 1'b1;
           end
         end else if (!read_taken) begin
-          grant[i]              = 1'b1;
-          read_taken            = 1'b1;
-          taken[aux_req[i].bank] = 1'b1;
+          grant[i]            = 1'b1;
+          read_taken          = 1'b1;
+          taken[head[i].bank] = 1'b1;
         end
       end
     end
   end
 
-  assign aux_gnt[0] = grant[0];
-  assign aux_gnt[1] = grant[1];
-  assign aux_gnt[2] = grant[2];
-
-  assign read_grant  = grant & ~{aux_req[2].write, aux_req[1].write, aux_req[0].write};
-  assign write_grant = grant & {aux_req[2].write, aux_req[1].write, aux_req[0].write};
+  assign read_grant  = grant & ~head_write;
+  assign write_grant = grant & head_write;
 
   // granted requests toward the banks
   assign reader        = read_grant[0] ? 2'd0 : (read_grant[1] ? 2'd1 : 2'd2);
@@ -98,12 +182,12 @@ module xtc_aux_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    read_bank   <= aux_req[reader].bank;
-    read_addr   <= aux_req[reader].addr;
-    write0_bank <= aux_req[first_writer].bank;
-    write0_addr <= aux_req[first_writer].addr;
-    write1_bank <= aux_req[second_writer].bank;
-    write1_addr <= aux_req[second_writer].addr;
+    read_bank   <= head[reader].bank;
+    read_addr   <= head[reader].addr;
+    write0_bank <= head[first_writer].bank;
+    write0_addr <= head[first_writer].addr;
+    write1_bank <= head[second_writer].bank;
+    write1_addr <= head[second_writer].addr;
     return_client[0] <= reader;
   end
 
@@ -115,7 +199,7 @@ module xtc_aux_arbiter (
   );
 
   always_ff @(posedge write0_clk) begin
-    write0_wdata <= aux_req[first_writer].wdata;
+    write0_wdata <= head[first_writer].wdata;
   end
 
   xtc_clock_gate u_write1_gate (
@@ -126,7 +210,7 @@ module xtc_aux_arbiter (
   );
 
   always_ff @(posedge write1_clk) begin
-    write1_wdata <= aux_req[second_writer].wdata;
+    write1_wdata <= head[second_writer].wdata;
   end
 
   // read return, three cycles from the bank request to the capture register

@@ -17,6 +17,7 @@ module xtc_engine_control #(
   output logic             grp_done,
 
   output logic [7:0]       busy_next,
+  input  logic             aux_hold,
 
   output logic             issue_valid,
   output logic [1:0]       issue_pair,
@@ -109,7 +110,7 @@ module xtc_engine_control #(
   assign natural_in = ~tx.bitrev_in;
   assign column     = SINGLE ? count[4:1] : count[3:0];
 
-  assign issue_next  = running & (~SINGLE | ~count[0]);
+  assign issue_next  = running & ~aux_hold & (~SINGLE | ~count[0]);
   assign distance1   = natural_in ? (stage == 3'd5) : (stage == 3'd0);
 
   // word distance 2^jump inside the stage
@@ -199,7 +200,7 @@ module xtc_engine_control #(
         waiting <= 1'b0;
         slot    <= '0;
         count   <= '0;
-      end else if (running) begin
+      end else if (running && !aux_hold) begin
         if (count == LAST_COUNT) begin
           count <= '0;
           if (slot == (both ? 4'd11 : 4'd5)) begin
@@ -217,7 +218,7 @@ module xtc_engine_control #(
           running <= 1'b1;
           waiting <= 1'b0;
         end
-      end else if (active && pipe_empty) begin
+      end else if (active && !running && pipe_empty) begin
         active <= 1'b0;
         done_q <= 1'b1;
       end

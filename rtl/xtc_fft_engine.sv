@@ -79,6 +79,7 @@ module xtc_fft_engine #(
   logic [63:0] aux_write1_wdata;
 
   logic [7:0]  busy_next;
+  logic        aux_hold;
   logic        bank_req   [8];
   logic        bank_we    [8];
   logic [5:0]  bank_addr  [8];
@@ -96,6 +97,7 @@ module xtc_fft_engine #(
     .grp_idle         (grp_idle),
     .grp_done         (grp_done),
     .busy_next        (busy_next),
+    .aux_hold         (aux_hold),
     .issue_valid      (issue_valid),
     .issue_pair       (issue_pair),
     .issue_region     (issue_region),
@@ -248,6 +250,8 @@ module xtc_fft_engine #(
     .aux_gnt      (aux_gnt),
     .aux_rvalid   (aux_rvalid),
     .aux_rdata    (aux_rdata),
+    .grp_start    (grp_start),
+    .aux_hold     (aux_hold),
     .busy_next    (busy_next),
     .bank_rdata   (bank_rdata),
     .read_valid   (aux_read_valid),
