@@ -72,3 +72,4 @@ ci-flow: place
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/abc.constr $(BUILD)/synth_stat.txt $(BUILD)/stage_times.txt
+include signoff/checks.mk

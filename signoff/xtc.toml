@@ -38,3 +38,17 @@ reason = "scan flops are swapped in before the grid and stitched by placement"
 
 [power]
 workload = "test=workload"
+
+# own checks, each seen to fail on a planted bad input
+[[fault]]
+name = "unreset_cs_valid"
+build = "python3 tests/faults/unreset_cs_valid.py"
+command = "make check-x-reset"
+says = "FAIL x-reset"
+
+[[fault]]
+name = "drop_cells"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/drop_cells.tcl"
+command = "make check-utilization"
+says = "FAIL utilization"
+needs = ["build/flow/place.odb"]
