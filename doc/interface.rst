@@ -69,7 +69,7 @@ cs_valid is low. A stall of any
 length neither loses nor repeats a sample, and the block simply waits.
 
 With the inputs offered on every cycle and cs_ready high, one block of 32
-sample times passes every 1,280 cycles or less (1,065 in the schedule model).
+sample times passes every 1,280 cycles or less (1,198 measured by the testbench's workload run).
 With no new block the core does not run ahead. The update of the last block
 waits until the next block arrives, so the outputs do not depend on gaps in
 the input.

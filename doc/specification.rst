@@ -366,8 +366,11 @@ Macro      Kit cell                            Contents
 WB0, WB1   RM_IHPSG13_1P_256x64_c2_bm_bist     W of even bins (17) and odd bins (16) for six pairs,
                                                {im[31:0], re[31:0]}, layout inside is the bin
                                                processor's.
-SA         RM_IHPSG13_1P_256x64_c2_bm_bist     X0..X3, bins 0..32, two blocks by parity.
-SE         RM_IHPSG13_1P_256x64_c2_bm_bist     E0, E1, bins 0..32, two blocks by parity.
+SA, SE     RM_IHPSG13_1P_256x64_c2_bm_bist     Aggressor spectra X0..X3 and error spectra E0, E1 of
+                                               bins 0..32, split by bin parity so that each lane
+                                               reads one store, and the update gains while an
+                                               update runs. The layout inside is the bin
+                                               processor's.
 DL         RM_IHPSG13_1P_256x32_c2_bm_bist     {16'b0, rd_sample1, rd_sample0} at sample count mod 256.
 =========  ==================================  =======================================================
 
@@ -442,21 +445,24 @@ Butterflies  Cycles per block  Comment
 1            1,970             misses 1,280
 ===========  ================  ==========================================
 
-The margin with two butterflies is 215 cycles (17%). The bin processor is the
-critical client: in G1 it makes 32 + 32 reads and 96 writes through one
-request port, and G2 starts about 55 cycles after G1 ends. The bench reports
-the sustained figure as ``FIGURE block_cycles``.
+The model counts only bank traffic, so its 1,065 cycles is a floor. In the
+RTL the bin processor's commands take longer than their bank traffic (about
+247 cycles for the gradient, 99 for update3, 235 for the replica and 179 for
+update12), and because each waits for the one before, G2 and G3 wait for
+them. The testbench's workload run measures 1,198 cycles a block at commit
+92d3ad3 (``FIGURE block_cycles``), a margin of 82 cycles (6.4%).
 
 Engine figures
 ~~~~~~~~~~~~~~
 
 None of these figures is visible at the ports, and the testbench should not
 depend on them. In the RTL a butterfly read request leads to the write request
-of its results 8 cycles later with two butterflies (9 with one). The aux
-clients get free banks in fixed priority (framer, bin processor, subtractor),
-a granted request reaches its bank one cycle later, and read data return
-5 cycles after the grant. The schedule model assumes 10 and 6 cycles, so its
-cycle count is on the safe side.
+of its results 8 cycles later with two butterflies (9 with one). Each aux
+client enters a two-entry queue with a registered ready, so its grant is the
+request and that ready. The queue heads get free banks in fixed priority
+(framer, bin processor, subtractor), and read data return at least 6 cycles
+after the grant, in request order. A group's first butterfly read waits until
+every write granted before the group started has reached its bank.
 
 Start-up, drain and MBIST
 -------------------------
