@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
-against the requirements added the cases R1 to R4. Each row gives the failing
+against the requirements added the cases R1 to R4, and our own model and
+placement runs found W1 to W3. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -139,3 +140,30 @@ covers it. Bench runs are named by their ``+test=`` argument.
        acknowledged. The core honours it only while it already holds a full
        set, so a core reset cancels it.
      - ``mbist`` (core reset after a completed MBIST).
+   * - W1
+     - With half-up rounding every constrained gradient carries a small bias,
+       and the weights move steadily: the tail energy grew as the square of
+       the block count and an adapted canceller degraded again after about
+       1,000 blocks.
+     - high
+     - Every rounding goes to nearest with ties to even, and the gradient
+       shift is 2, so the gradient stands 64 times above the loop's rounding
+       noise.
+     - ``model/test_model.py --adapt`` and ``--tail`` (``runs/001_model_numerics.rst``).
+   * - W2
+     - The replica is clipped to 13 bits and then divided by 64 twice (IFFT
+       and output shift 6), so a DC crosstalk above about 2 LSB per writer
+       cannot be cancelled and the weights run to saturation.
+     - high
+     - Output shift 2, which allows a DC gain of 32 LSB per writer; the step
+       bound moves to 22.
+     - ``full_scale``, ``max_step`` and the model's step-bound test.
+   * - W3
+     - A bank client's grant crossed the floor and came back in one cycle
+       (client request register, engine arbiter, client next-request logic),
+       1.05 ns short after placement.
+     - medium
+     - Each client enters a two-entry queue in the engine with a registered
+       ready.
+     - Placement timing (``runs/003_placement_timing.rst``) and every bench
+       run.
