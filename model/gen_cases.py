@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stimulus and expected outputs of the top-level testbench runs."""
 
+import math
 import pathlib
 import random
 import sys
@@ -19,10 +20,19 @@ SEGMENT_WORDS = 4
 BLOCK = 32
 
 # register values the bench writes over the ring
-STEP_LATE = STEP_MIN + 3 if STEP_MIN + 3 != STEP_RESET else STEP_MIN + 4
+STEP_LATE = STEP_MIN + 1 if STEP_MIN + 1 != STEP_RESET else STEP_MIN + 3
 PAIRMAP1_SETTINGS = 0x1E
 RING_RUN_PAIRMAP = (0x18, 0x09, 0x02)
+MAX_STEP_PAIRMAP = (0x2C, 0x3E, 0x2C)
 BOTH_RESETS_SWEEP = 12
+
+# blocks at which the bench stops the inputs, resets or changes settings
+CORE_RESET_AFTER = (12 * BLOCK + 10, 10 * BLOCK + 5)
+RING_RESET_PAUSES = (4, 24, 32)
+FREEZE_AT = 14
+FREEZE_CHECKED = 8
+SETTINGS_PAUSES = (4, 20, 32, 38)
+ALIGN_BLOCKS = 14
 
 
 def pair_map_bits(pair_map):
@@ -50,49 +60,67 @@ DEFAULTS = dict(step=STEP_RESET, freeze=False, pair_map=list(PAIR_MAP_RESET))
 # run would not show the weights.
 FAST = dict(DEFAULTS, step=0)
 
+# The gradient clips at 13 bits, so the replica moves by at most 2^(16 - step)
+# LSB per pair and block. The crosstalk must therefore be correlated with the
+# writers and well above the noise, or the weights only random-walk.
+LEVEL = (24, 24)
+
 
 # stimulus sources
 
 class Crosstalk:
-    """Writer bits and read samples that carry a crosstalk of the writers."""
+    """Writer bits and read samples that carry a 32-tap crosstalk of the writers."""
 
-    TAPS = 12
+    TAPS = 32
+    DECAY = 0.85
 
-    def __init__(self, rng, pattern="random", gain=20.0, noise=3):
+    def __init__(self, rng, pattern="period4", level=LEVEL, noise=2):
         self.rng = rng
         self.pattern = pattern
         self.noise = noise
         self.time = 0
         self.signs = [[-1] * self.TAPS for _ in range(4)]
-        self.taps = []
-        for aggressor in range(4):
-            per_victim = []
-            for victim in range(2):
-                scale = gain * (0.4 if (aggressor, victim) in ((3, 0), (0, 1)) else 1.0)
-                per_victim.append([rng.gauss(0.0, scale) * 0.8 ** j for j in range(self.TAPS)])
-            self.taps.append(per_victim)
+        self.paths = [[[rng.gauss(0.0, 1.0) * self.DECAY ** j for j in range(self.TAPS)]
+                       for _ in range(2)] for _ in range(4)]
 
-    def writer_word(self):
-        t = self.time
+        # scale each victim to its level: rms for random bits, peak for a pattern
+        for victim in range(2):
+            if pattern == "random":
+                size = math.sqrt(sum(h * h for paths in self.paths for h in paths[victim]))
+            else:
+                size = max(abs(self.response(victim, t)) for t in range(self.TAPS, self.TAPS + 64))
+            for aggressor in range(4):
+                path = self.paths[aggressor][victim]
+                self.paths[aggressor][victim] = [h * level[victim] / size for h in path]
+
+    def writer_word(self, t):
         if self.pattern == "random":
             return self.rng.getrandbits(4)
         if self.pattern == "constant":
             return 0xF
         if self.pattern == "period4":
             return 0xF if t % 4 < 2 else 0x0
-        if self.pattern == "square64":
-            return 0xF if t % 64 < 32 else 0x0
+        # writers constant, period 4, period 2 and period 8
+        if self.pattern == "mixed":
+            return 0x1 | (t % 4 < 2) << 1 | (t % 2) << 2 | (t % 8 < 4) << 3
         raise ValueError(self.pattern)
 
+    def response(self, victim, t):
+        total = 0.0
+        for aggressor in range(4):
+            for j, h in enumerate(self.paths[aggressor][victim]):
+                total += h if (self.writer_word(t - j) >> aggressor) & 1 else -h
+        return total
+
     def sample(self):
-        word = self.writer_word()
+        word = self.writer_word(self.time)
         for writer in range(4):
             self.signs[writer] = [1 if (word >> writer) & 1 else -1] + self.signs[writer][:-1]
         reads = []
         for victim in range(2):
             total = 0.0
             for aggressor in range(4):
-                total += sum(h * s for h, s in zip(self.taps[aggressor][victim], self.signs[aggressor]))
+                total += sum(h * s for h, s in zip(self.paths[aggressor][victim], self.signs[aggressor]))
             total += self.rng.randint(-self.noise, self.noise)
             reads.append(max(-128, min(127, int(round(total)))))
         self.time += 1
@@ -127,6 +155,7 @@ class Segment:
         self.model.set_settings(**settings)
         self.inputs = []
         self.outputs = []
+        self.checked = None
 
     def settings(self, **changes):
         self.model.set_settings(**changes)
@@ -143,70 +172,78 @@ class Segment:
     def extra(self, source, count):
         self.inputs.extend(source.sample() for _ in range(count))
 
+    # a reset in mid-traffic cuts the comparison short
+    def cut(self, count):
+        self.checked = count
+
 
 # runs, in the order of the bench
 
 def run_workload(rng):
-    segment = Segment(DEFAULTS)
-    segment.blocks(Crosstalk(rng), 32)
+    segment = Segment(FAST)
+    segment.blocks(Crosstalk(rng, "random", level=(60, 60)), 80)
     return [segment]
 
 
 def run_full_scale(rng):
     segment = Segment(FAST)
+    segment.blocks(FullScale("square64"), 36)
+    segment.blocks(FullScale("square64", polarity=-1), 6)
+    segment.blocks(FullScale("constant"), 6)
+    segment.blocks(FullScale("constant", polarity=-1), 6)
     segment.blocks(FullScale("square64"), 6)
-    segment.blocks(FullScale("square64", polarity=-1), 3)
-    segment.blocks(FullScale("constant"), 3)
-    segment.blocks(FullScale("constant", polarity=-1), 2)
-    segment.blocks(FullScale("square64"), 2)
     return [segment]
 
 
 def run_stalls(rng):
     segment = Segment(FAST)
-    segment.blocks(Crosstalk(rng), 14)
+    segment.blocks(Crosstalk(rng), 40)
     return [segment]
 
 
 def run_core_reset(rng):
     segments = []
-    for count in (10, 8, 5):
+    for count in (16, 14, 20):
         segment = Segment(FAST)
         segment.blocks(Crosstalk(rng), count)
         segments.append(segment)
+    for segment, count in zip(segments, CORE_RESET_AFTER):
+        segment.cut(count)
     return segments
 
 
 def run_ring_reset(rng):
+    first, second, third = RING_RESET_PAUSES
     source = Crosstalk(rng)
     segment = Segment(DEFAULTS)
-    segment.blocks(source, 4)
+    segment.blocks(source, first)
     segment.settings(step=0, pair_map=with_pairmap1(PAIR_MAP_RESET, PAIRMAP1_SETTINGS))
-    segment.blocks(source, 4)
+    segment.blocks(source, second - first)
     segment.settings(**DEFAULTS)
-    segment.blocks(source, 4)
+    segment.blocks(source, third - second)
 
     # Freeze is applied first, so the reset-value set that follows the
     # second ring reset is a change whether or not the write of STEP in
     # flight reached the core.
     segment.settings(freeze=True)
     segment.settings(**DEFAULTS)
-    segment.blocks(source, 4)
+    segment.blocks(source, 8)
     return [segment]
 
 
 def run_both_resets(rng):
+    counts = [16] + [4] * (BOTH_RESETS_SWEEP - 1) + [12]
     segments = []
-    for _ in range(1 + BOTH_RESETS_SWEEP):
+    for count in counts:
         segment = Segment(FAST)
-        segment.blocks(Crosstalk(rng), 4)
+        segment.blocks(Crosstalk(rng), count)
         segments.append(segment)
     return segments
 
 
 def run_mbist(rng):
     segments = []
-    for count in (4, 5, 4):
+    for count in (16, 14, 8):
         segment = Segment(FAST)
         segment.blocks(Crosstalk(rng), count)
         segments.append(segment)
@@ -216,22 +253,25 @@ def run_mbist(rng):
 def run_freeze_resets(rng):
     source = Crosstalk(rng)
     first = Segment(FAST)
-    first.blocks(source, 4)
+    first.blocks(source, FREEZE_AT)
     first.settings(freeze=True)
-    first.blocks(source, 8)
+    first.blocks(source, FREEZE_CHECKED + 4)
+    first.cut((FREEZE_AT + FREEZE_CHECKED) * BLOCK)
 
     second = Segment(dict(FAST, freeze=True))
     source = Crosstalk(rng)
     second.blocks(source, 4)
     second.settings(**FAST)
-    second.blocks(source, 6)
+    second.blocks(source, 16)
     return [first, second]
 
 
 def run_max_step(rng):
-    segment = Segment(FAST)
-    segment.blocks(Crosstalk(rng, pattern="constant", gain=4.0), 8)
-    segment.blocks(Crosstalk(rng, pattern="period4", gain=4.0), 8)
+    # six pairs on victim 1, the worst case of the step bound
+    settings = dict(FAST, pair_map=pair_map_from_registers(MAX_STEP_PAIRMAP))
+    segment = Segment(settings)
+    segment.blocks(Crosstalk(rng, "constant", level=(8, 30)), 50)
+    segment.blocks(Crosstalk(rng, "period4", level=(8, 30)), 50)
 
     # the loop must stay bounded at the largest step
     weights = segment.model.weights
@@ -245,35 +285,36 @@ def run_max_step(rng):
 
 
 def run_settings(rng):
-    source = Crosstalk(rng)
+    first, second, third, fourth = SETTINGS_PAUSES
+    source = Crosstalk(rng, "mixed")
     changed_map = with_pairmap1(PAIR_MAP_RESET, PAIRMAP1_SETTINGS)
     segment = Segment(DEFAULTS)
-    segment.blocks(source, 4)
+    segment.blocks(source, first)
     segment.settings(step=0)
-    segment.blocks(source, 4)
+    segment.blocks(source, second - first)
     segment.settings(pair_map=changed_map)
-    segment.blocks(source, 4)
+    segment.blocks(source, third - second)
     segment.settings(freeze=True)
-    segment.blocks(source, 3)
+    segment.blocks(source, fourth - third)
     segment.settings(freeze=False)
     segment.settings(step=STEP_LATE)
-    segment.blocks(source, 4)
+    segment.blocks(source, 16)
     return [segment]
 
 
 def run_mbist_align(rng):
     source = Crosstalk(rng)
     first = Segment(FAST)
-    first.blocks(source, 5)
+    first.blocks(source, ALIGN_BLOCKS)
     first.extra(source, BLOCK)
     second = Segment(FAST)
-    second.blocks(Crosstalk(rng), 5)
+    second.blocks(Crosstalk(rng), ALIGN_BLOCKS)
     return [first, second]
 
 
 def run_ring(rng):
     segment = Segment(dict(FAST, pair_map=pair_map_from_registers(RING_RUN_PAIRMAP)))
-    segment.blocks(Crosstalk(rng), 6)
+    segment.blocks(Crosstalk(rng, level=(30, 8)), 20)
     return [segment]
 
 
@@ -329,7 +370,8 @@ def summary(name, segments):
             head = sum(a * a + b * b for a, b in outputs[:2 * BLOCK])
             tail = sum(a * a + b * b for a, b in outputs[-2 * BLOCK:])
             energy.append(f"{head}->{tail}")
-    changed = sum(1 for s in segments for (_, d0, d1), (c0, c1) in zip(s.inputs, s.outputs)
+    changed = sum(1 for s in segments
+                  for (_, d0, d1), (c0, c1) in zip(s.inputs, s.outputs[:s.checked])
                   if (c0, c1) != (d0, d1))
     return (f"{name}: {len(segments)} segments, {blocks} blocks, largest |cs| {largest}, "
             f"{changed} samples changed by the replica, energy {' '.join(energy)}")

@@ -37,7 +37,29 @@ module xtc_tb;
   localparam logic [7:0] RING_PAIRMAP0      = 8'h18;
   localparam logic [7:0] RING_PAIRMAP1      = 8'h09;
   localparam logic [7:0] RING_PAIRMAP2      = 8'h02;
+  localparam logic [7:0] MAX_STEP_PAIRMAP0  = 8'h2C;
+  localparam logic [7:0] MAX_STEP_PAIRMAP1  = 8'h3E;
+  localparam logic [7:0] MAX_STEP_PAIRMAP2  = 8'h2C;
   localparam int         SWEEP_POINTS       = 12;
+
+  // where runs pause, reset or change settings, as in model/gen_cases.py
+  localparam int CORE_RESET_FIRST    = 12 * BLOCK + 10;
+  localparam int CORE_RESET_SECOND   = 10 * BLOCK + 5;
+  localparam int RING_RESET_PAUSE0   = 4;
+  localparam int RING_RESET_PAUSE1   = 24;
+  localparam int RING_RESET_PAUSE2   = 32;
+  localparam int FREEZE_AT           = 14;
+  localparam int FREEZE_CHECKED      = 8;
+  localparam int SETTINGS_PAUSE0     = 4;
+  localparam int SETTINGS_PAUSE1     = 20;
+  localparam int SETTINGS_PAUSE2     = 32;
+  localparam int SETTINGS_PAUSE3     = 38;
+  localparam int ALIGN_BLOCKS        = 14;
+
+  // output blocks at which the stall run changes cs_ready
+  localparam int STALL_PULSE_BLOCKS  = 12;
+  localparam int STALL_RANDOM_BLOCKS = 24;
+  localparam int STALL_AFTER_BLOCKS  = 30;
 
   // minimum reset lengths and bench timing
   localparam int  CORE_RESET_MIN   = 16;
@@ -48,6 +70,7 @@ module xtc_tb;
   localparam int  WAIT_CYCLES      = 10000;
   localparam int  MAX_BLOCK_CYCLES = 1280;
   localparam int  WRITER_LEAD      = 2;
+  localparam int  MAX_BLOCKS       = 256;
 
   logic         clk;
   logic         rst_n;
@@ -231,7 +254,7 @@ module xtc_tb;
   int          out_count;
   int          out_pos;
   bit          out_enable;
-  longint      block_start [64];
+  longint      block_start [MAX_BLOCKS];
   bit          stalled;
   logic [19:0] stalled_data;
 
@@ -255,7 +278,7 @@ module xtc_tb;
                        out_segment, out_pos, out_pos / BLOCK,
                        $signed(expected[9:0]), $signed(expected[19:10]),
                        $signed(got[9:0]), $signed(got[19:10])));
-      if (out_pos % BLOCK == 0 && out_pos / BLOCK < 64)
+      if (out_pos % BLOCK == 0 && out_pos / BLOCK < MAX_BLOCKS)
         block_start[out_pos / BLOCK] = cycle;
       out_pos++;
     end
@@ -416,7 +439,7 @@ module xtc_tb;
   endtask
 
   function automatic logic [7:0] step_late();
-    return 8'(step_min + 3 != step_reset ? step_min + 3 : step_min + 4);
+    return 8'(step_min + 1 != step_reset ? step_min + 1 : step_min + 3);
   endfunction
 
   function automatic logic [7:0] clamped_step(input int value);
@@ -628,6 +651,7 @@ module xtc_tb;
 
   task automatic run_workload();
     longint longest;
+    fast_step();
     feed(in_count, in_count);
     wait_outputs(out_count, "workload");
     longest = 0;
@@ -653,9 +677,9 @@ module xtc_tb;
     fast_step();
     ready_mode = READY_PULSE;
     feed(in_count, in_count);
-    wait_outputs(4 * BLOCK, "one-cycle stalls");
+    wait_outputs(STALL_PULSE_BLOCKS * BLOCK, "one-cycle stalls");
     ready_mode = READY_RANDOM;
-    wait_outputs(8 * BLOCK, "random stalls");
+    wait_outputs(STALL_RANDOM_BLOCKS * BLOCK, "random stalls");
     ready_mode = READY_OFF;
     repeat (2) @(negedge clk);
     stop_cycle = cycle;
@@ -664,7 +688,7 @@ module xtc_tb;
     if (out_pos != taken)
       fail("outputs taken while cs_ready was low");
     ready_mode = READY_PULSE;
-    wait_outputs(10 * BLOCK, "after the long stall");
+    wait_outputs(STALL_AFTER_BLOCKS * BLOCK, "after the long stall");
     ready_mode = READY_ON;
     wait_outputs(out_count, "stalls");
     $display("stall of %0d cycles, %0d samples offered and taken meanwhile", cycle - stop_cycle, wr_pos);
@@ -673,9 +697,9 @@ module xtc_tb;
   task automatic run_core_reset();
     fast_step();
     feed(in_count, in_count);
-    wait_outputs(3 * BLOCK + 10, "before the first core reset");
+    wait_outputs(CORE_RESET_FIRST, "before the first core reset");
     core_reset(CORE_RESET_MIN + int'($urandom % 24), 1, in_size(1));
-    wait_outputs(BLOCK + 5, "before the second core reset");
+    wait_outputs(CORE_RESET_SECOND, "before the second core reset");
     core_reset(CORE_RESET_MIN + int'($urandom % 24), 2, in_size(2));
     wait_outputs(out_count, "after the second core reset");
     ring_check(REG_STEP, 8'(step_min));
@@ -685,11 +709,11 @@ module xtc_tb;
     logic [23:0] packet;
     longint      latency;
     int          waited;
-    pause_at(4);
+    pause_at(RING_RESET_PAUSE0);
     ring_write(REG_STEP, 8'h00, 8'(step_min));
     ring_write(REG_PAIRMAP1, PAIRMAP1_SETTINGS, PAIRMAP1_SETTINGS);
     settle();
-    pause_at(8);
+    pause_at(RING_RESET_PAUSE1);
 
     // A read sent in the first cycle after the reset may be answered or
     // ignored. Its tail can arrive as a packet cut short, which the node may
@@ -725,7 +749,7 @@ module xtc_tb;
 
     // Freeze first, so the reset values are a change for the core whether
     // or not the STEP write in flight gets through.
-    pause_at(12);
+    pause_at(RING_RESET_PAUSE2);
     ring_write(REG_CONTROL, 8'h01, 8'h01);
     settle();
     ring_send({KIND_WRITE, 6'd0}, REG_STEP, STEP_TRANSFER);
@@ -776,11 +800,11 @@ module xtc_tb;
 
   task automatic run_freeze_resets();
     fast_step();
-    pause_at(4);
+    pause_at(FREEZE_AT);
     ring_write(REG_CONTROL, 8'h01, 8'h01);
     settle();
     feed(in_count, in_count);
-    wait_outputs(8 * BLOCK, "frozen");
+    wait_outputs((FREEZE_AT + FREEZE_CHECKED) * BLOCK, "frozen");
     core_reset(CORE_RESET_MIN + 8, 1, 4 * BLOCK + BLOCK / 2);
     ring_check(REG_CONTROL, 8'h01);
     pause_at(4);
@@ -793,22 +817,26 @@ module xtc_tb;
   endtask
 
   task automatic run_max_step();
+    ring_write(REG_PAIRMAP0, MAX_STEP_PAIRMAP0, MAX_STEP_PAIRMAP0);
+    ring_write(REG_PAIRMAP1, MAX_STEP_PAIRMAP1, MAX_STEP_PAIRMAP1);
+    ring_write(REG_PAIRMAP2, MAX_STEP_PAIRMAP2, MAX_STEP_PAIRMAP2);
     fast_step();
     ring_check(REG_STEP, 8'(step_min));
+    ring_check(REG_PAIRMAP1, MAX_STEP_PAIRMAP1);
     finish_segment("largest step");
   endtask
 
   task automatic run_settings();
-    pause_at(4);
+    pause_at(SETTINGS_PAUSE0);
     ring_write(REG_STEP, 8'h00, 8'(step_min));
     settle();
-    pause_at(8);
+    pause_at(SETTINGS_PAUSE1);
     ring_write(REG_PAIRMAP1, PAIRMAP1_SETTINGS, PAIRMAP1_SETTINGS);
     settle();
-    pause_at(12);
+    pause_at(SETTINGS_PAUSE2);
     ring_write(REG_CONTROL, 8'h01, 8'h01);
     settle();
-    pause_at(15);
+    pause_at(SETTINGS_PAUSE3);
     ring_write(REG_CONTROL, 8'h00, 8'h00);
     ring_write(REG_STEP, step_late(), step_late());
     ring_check(REG_STEP, step_late());
@@ -823,10 +851,10 @@ module xtc_tb;
   task automatic run_mbist_align();
     int lead_limit;
     fast_step();
-    lead_limit = 5 * BLOCK + BLOCK / 2 + WRITER_LEAD;
-    feed(lead_limit, 5 * BLOCK + BLOCK / 2);
-    wait_accepted(5 * BLOCK + BLOCK / 2 + 1, 5 * BLOCK + BLOCK / 2, "writer ahead");
-    wait_outputs(5 * BLOCK, "before MBIST");
+    lead_limit = ALIGN_BLOCKS * BLOCK + BLOCK / 2 + WRITER_LEAD;
+    feed(lead_limit, ALIGN_BLOCKS * BLOCK + BLOCK / 2);
+    wait_accepted(ALIGN_BLOCKS * BLOCK + BLOCK / 2 + 1, ALIGN_BLOCKS * BLOCK + BLOCK / 2, "writer ahead");
+    wait_outputs(ALIGN_BLOCKS * BLOCK, "before MBIST");
     repeat (50) @(negedge clk);
     $display("MBIST requested with %0d writer and %0d read samples taken", wr_pos, rd_pos);
     feed(lead_limit, lead_limit);
