@@ -49,7 +49,7 @@ $(BUILD)/pdn.odb: flow/pdn.tcl $(COMMON) $(BUILD)/scan.odb $(SDC)
 $(BUILD)/place.odb: flow/place.tcl $(COMMON) $(BUILD)/pdn.odb $(SDC)
 	$(call run_stage,place)
 
-$(BUILD)/detail_place.odb: flow/detail_place.tcl $(COMMON) $(BUILD)/place.odb $(SDC)
+$(BUILD)/detail_place.odb: flow/detail_place.tcl $(COMMON) $(BUILD)/spares.odb $(SDC)
 	$(call run_stage,detail_place)
 
 # slow-corner timing of the other modes on the placed and repaired design
@@ -72,4 +72,5 @@ ci-flow: place
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/abc.constr $(BUILD)/synth_stat.txt $(BUILD)/stage_times.txt
+include flow/backend.mk
 include signoff/checks.mk

@@ -1,6 +1,6 @@
 # Electrical repair, legal placement and setup repair before the clock tree
 source flow/common.tcl
-load_checkpoint place
+load_checkpoint spares
 read_mode func
 
 set_dont_use $dont_use_cells

@@ -1,0 +1,60 @@
+# Back half of the flow: scan stitching and spares after global placement, then clock tree to GDS.
+# Included by the Makefile, which defines BUILD, OPENROAD, COMMON, SDC and run_stage.
+
+.PHONY: scan_stitch spares cts global_route detail_route finish gds mode-timing drc
+
+scan_stitch: $(BUILD)/scan_stitch.odb
+spares: $(BUILD)/spares.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# placement order: global placement, stitching, spares, then detailed placement
+$(BUILD)/scan_stitch.odb: flow/scan_stitch.tcl $(COMMON) $(BUILD)/place.odb $(SDC)
+	$(call run_stage,scan_stitch)
+
+$(BUILD)/spares.odb: flow/spares.tcl $(COMMON) $(BUILD)/scan_stitch.odb $(SDC)
+	$(call run_stage,spares)
+
+# The functional repair comes first, then hold in shift and in mbist, one session each.
+define run_mode_hold
+	start=$$(date +%s); MODE=$(1) FROM=$(2) TO=$(3) $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/$(3).log; \
+	status=$${PIPESTATUS[0]}; echo "$(3) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+endef
+
+$(BUILD)/cts.odb: flow/cts.tcl flow/mode_hold.tcl $(COMMON) $(BUILD)/detail_place.odb $(SDC)
+	$(call run_stage,cts)
+	$(call run_mode_hold,shift,cts_func,cts_shift)
+	$(call run_mode_hold,mbist,cts_shift,cts)
+
+$(BUILD)/global_route.odb: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb $(SDC)
+	$(call run_stage,global_route)
+
+$(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
+	$(call run_stage,detail_route)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: flow/finish.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+	$(call run_stage,finish)
+
+# stream, then fill in the top cell
+$(BUILD)/final.gds: flow/gds.py flow/fill.py $(BUILD)/final.def
+	start=$$(date +%s); python3 flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds 2>&1 | tee $(BUILD)/gds.log && \
+	python3 flow/fill.py $(BUILD)/final_unfilled.gds $@ 2>&1 | tee -a $(BUILD)/gds.log; status=$${PIPESTATUS[0]}; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+
+# slow setup and fast hold of every mode on a checkpoint after the tree (STAGE=cts, global_route or final)
+STAGE ?= final
+mode-timing:
+	for mode in func mbist shift; do \
+	  STAGE=$(STAGE) MODE=$$mode $(OPENROAD) flow/mode_report.tcl 2>&1 | tee $(BUILD)/$(STAGE).$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# the kit's DRC deck on the filled GDS, outside sign-off, for counts by rule
+DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+drc: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/drc
+	python3 $(DRC_DECK) --path=$(BUILD)/final.gds --topcell=xtc --run_dir=$(BUILD)/drc --mp=$(NUM_THREADS) \
+	  --density_thr=$(NUM_THREADS) 2>&1 | tee $(BUILD)/drc.log

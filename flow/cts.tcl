@@ -1,0 +1,295 @@
+# Clock trees, SRAM clock offset and timing repair in functional mode
+source flow/common.tcl
+load_checkpoint detail_place
+read_mode func
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# SRAM clock pins off the register tree
+# The SRAMs must see the clock about 0.9 ns ahead of their pin registers (macro input hold is up to
+# 1.06 ns slow). We take their clock pins off clk here and hang them on the trunk once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach pin {A_CLK A_BIST_CLK} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+
+# trees for clk and, behind the clock mux, ring_clk
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# nets of the ungated clk trunk, with the arrival at their driver
+proc ungated_trunk_nets {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 7} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set upstream $net
+    set ungated 1
+    for {set hops 0} {$upstream ne $root && $hops < 32} {incr hops} {
+      set source "NULL"
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "NULL" || ![string match sg13g2_buf* [[$source getMaster] getName]]} {
+        set ungated 0
+        break
+      }
+      set upstream [[$source findITerm A] getNet]
+    }
+    if {!$ungated || $upstream ne $root} continue
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend found [list $net [get_property [get_pins $pin] arrival_max_rise] [$driver getBBox]]
+  }
+  return $found
+}
+
+# mean clock arrival at the registers next to one macro
+proc pin_register_arrival {macro} {
+  set total 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# SRAM clock buffers
+# Each macro gets a buffer of its own beside its pin edge, fed from the trunk net whose arrival best
+# fits the 0.9 ns offset. We count 0.25 ns for the buffer and 0.4 ps per micron of wire to it.
+set sram_offset 0.9
+set trunk [ungated_trunk_nets]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc best_trunk_net {target pin_x buffer_y delay} {
+  global trunk
+  set best ""
+  set best_cost inf
+  foreach candidate $trunk {
+    lassign $candidate net arrival driver_box
+    set distance [ord::dbu_to_microns [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $buffer_y)}]]
+    set cost [expr {abs($arrival + $delay + 0.0004 * $distance - $target) + 0.0002 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+set hookups {}
+foreach macro $macros {
+  set target [expr {[pin_register_arrival $macro] - $sram_offset}]
+  set clock_pin [[$macro findITerm A_CLK] getBBox]
+  set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+  set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+  set box [$macro getBBox]
+  # pins face the channel: bottom edge for R0, top edge for MX
+  if {[$macro getOrient] eq "R0"} {
+    set buffer_y [expr {[$box yMin] - [ord::microns_to_dbu 14]}]
+  } else {
+    set buffer_y [expr {[$box yMax] + [ord::microns_to_dbu 12]}]
+  }
+  lassign [best_trunk_net $target $pin_x $buffer_y 0.25] best
+  set name "sram_clock_[string map {. _ [ _ ] _} [$macro getName]]"
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block $name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $clock_net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$macro findITerm $pin] connect $clock_net
+  }
+  lappend hookups [list $macro $buffer $pin_x $buffer_y]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# second pick with the measured buffer and wire delay of each hookup
+foreach hookup $hookups {
+  lassign $hookup macro buffer pin_x buffer_y
+  set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  set output [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+  set target [expr {[pin_register_arrival $macro] - $sram_offset}]
+  lassign [best_trunk_net $target $pin_x $buffer_y [expr {$output - $input}]] best
+  set input_pin [$buffer findITerm A]
+  if {$best ne [$input_pin getNet]} {
+    $input_pin disconnect
+    $input_pin connect $best
+  }
+}
+estimate_parasitics -placement
+
+# ring clock mux on the trunk
+# In test mode the ring registers take clk through the mux. The tree builder balances the mux like a
+# clock gate, so in shift the ring registers would see clk about 1.4 ns after the core registers and
+# hold repair would pad the reset and crossing inputs. We move the mux input to the trunk net that
+# lines the two groups up again and drop the delay buffers that fed it.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbpq* $master]} {
+      lappend sinks $inst
+    } elseif {[string match sg13g2_buf* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $sinks
+}
+proc mean_clock_arrival {flops} {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+proc remove_unloaded_drivers {net} {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf* [[$driver getMaster] getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_unloaded_drivers $input
+}
+
+set clock_mux [$block findInst u_ring_clock_mux.u_cell]
+set ring_flops [clock_sinks [[$clock_mux findITerm X] getNet]]
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] && $inst ni $ring_flops} {
+    lappend core_flops $inst
+  }
+}
+set ring_insertion [expr {[mean_clock_arrival $ring_flops] - [get_property [get_pins u_ring_clock_mux.u_cell/A0] arrival_max_rise]}]
+set core_arrival [mean_clock_arrival $core_flops]
+set trunk [ungated_trunk_nets]
+set mux_x [[[$clock_mux findITerm A1] getBBox] xMin]
+set mux_y [[[$clock_mux findITerm A1] getBBox] yMin]
+lassign [best_trunk_net [expr {$core_arrival - $ring_insertion}] $mux_x $mux_y 0.0] ring_trunk ring_trunk_arrival
+set mux_input [$clock_mux findITerm A1]
+set old_net [$mux_input getNet]
+$mux_input disconnect
+$mux_input connect $ring_trunk
+remove_unloaded_drivers $old_net
+puts [format "ring clock mux: %d ring registers %.3f ns below the mux, core registers at %.3f ns, A1 on %s at %.3f ns" \
+  [llength $ring_flops] $ring_insertion $core_arrival [$ring_trunk getName] $ring_trunk_arrival]
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+
+proc report_sram_offsets {file} {
+  global macros
+  set report [open $file w]
+  puts $report [format "%-32s %10s %10s %10s" macro registers clock_pin offset]
+  foreach macro $macros {
+    set registers [pin_register_arrival $macro]
+    set pin [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    puts $report [format "%-32s %10.3f %10.3f %10.3f" [$macro getName] $registers $pin [expr {$registers - $pin}]]
+  }
+  close $report
+  puts [exec cat $file]
+}
+report_sram_offsets $build/sram_clock_offsets.txt
+report_clock_skew
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+
+# chains of rebuffer cells
+# Setup repair can string dozens of single buffers on a side branch, and after legalization those
+# chains are the worst paths. We strip every chain of three or more and repair again without new
+# buffers.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set upstream 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set upstream 1
+      }
+    }
+    set downstream 0
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getITerms]] == 2} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set downstream 1
+        }
+      }
+    }
+    if {$upstream && $downstream} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "rebuffer chains: [llength $chained] inner buffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
+# repair at both corners
+remove_rebuffer_chains
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -max_utilization 65
+detailed_placement
+estimate_parasitics -placement
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.05 -skip_buffering -max_utilization 65
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_buffering -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_sram_offsets $build/sram_clock_offsets.txt
+check_flow_rules
+
+write_db $build/cts_func.odb
+write_stage_report cts_func func

@@ -1,0 +1,63 @@
+# Filler, final checks and the hand-off files of the routed block
+source flow/common.tcl
+load_checkpoint detail_route
+set ::clock_tree_built 1
+read_mode func
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_flow_rules
+
+utl::teeStringBegin
+check_antennas -report_file $build/antennas.rpt
+set antenna_log [utl::teeStringEnd]
+regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+if {![info exists antenna_nets]} {
+  set antenna_nets 0
+}
+
+# spare reach on the final placement
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_0 [$inst getName]]} {
+    lappend spares [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  }
+}
+set reach [ord::microns_to_dbu 150]
+set far_flops 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+  incr flop_count
+  set box [$inst getBBox]
+  set nearest inf
+  foreach {x y} $spares {
+    set nearest [expr {min($nearest, hypot($x - [$box xMin], $y - [$box yMin]))}]
+    if {$nearest <= $reach} break
+  }
+  if {$nearest > $reach} {
+    incr far_flops
+  }
+}
+puts "spare groups: [expr {[llength $spares] / 2}], flops farther than 150 um: $far_flops of $flop_count"
+
+# Written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final.v
+
+# timing on extracted parasitics
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+write_stage_report final func
+set report [open $build/final.rpt a]
+puts $report "antenna nets $antenna_nets"
+puts $report "spare groups [expr {[llength $spares] / 2}], flops farther than 150 um $far_flops"
+close $report
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5

@@ -1,0 +1,141 @@
+# Scan chains stitched by placement, between global and detailed placement
+source flow/common.tcl
+load_checkpoint place
+read_mode func
+
+set block [ord::get_db_block]
+set chain_count 8
+
+# scan flops in serpentine order
+# We walk the core in horizontal strips of about ten rows, alternating direction, so that each chain
+# covers one band of the floor and its SCD wires stay a few microns long.
+set strip_height [ord::microns_to_dbu 37.8]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set strip [expr {$y / $strip_height}]
+    set key [expr {$strip % 2 ? -$x : $x}]
+    lappend flops [list $strip $key $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set order {}
+foreach entry $flops {
+  lappend order [lindex $entry 2]
+}
+set flop_count [llength $order]
+if {$flop_count < $chain_count} {
+  error "only $flop_count scan flops"
+}
+
+# a chain must not end on the first stage of a synchronizer
+proc first_stage {inst} {
+  return [string match *.stage1_* [$inst getName]]
+}
+
+# cut into eight chains that differ by one flop at most
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $order $start [expr {$start + $length - 1}]]
+  set last [expr {$length - 1}]
+  for {set index $last} {$index > 0 && [first_stage [lindex $members $index]]} {incr index -1} {}
+  if {$index != $last} {
+    set tail [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $tail
+  }
+  if {[first_stage [lindex $members end]]} {
+    error "chain $chain has only synchronizer first stages"
+  }
+  lappend chains $members
+  incr start $length
+}
+
+# scan_out drivers from the RTL
+# The RTL ties scan_out low through a buffer. We drop that buffer and any tie cell left without loads.
+proc remove_driver_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        remove_driver_tree $input
+      }
+      if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
+# stitch
+set report [open $build/scan_chains.txt w]
+puts $report [format "%-6s %-7s %-60s %s" chain length first last]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $members {
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    remove_driver_tree $old_net
+    if {[$block findNet [$old_net getName]] ne "NULL"} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $scan_out connect $previous
+  puts $report [format "%-6d %-7d %-60s %s" $chain [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+puts [exec cat $build/scan_chains.txt]
+
+# every SCD now comes from the chain, never from the flop itself
+set self_loops 0
+foreach flop $order {
+  if {[[$flop findITerm SCD] getNet] eq [[$flop findITerm Q] getNet]} {
+    incr self_loops
+  }
+}
+if {$self_loops} {
+  error "$self_loops scan flops still feed their own SCD"
+}
+
+# clock gates take their test enable from cg_test_en
+set loose_gates 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]
+      && [[[$inst findITerm SCE] getNet] getName] ne "cg_test_en"} {
+    incr loose_gates
+  }
+}
+if {$loose_gates} {
+  error "$loose_gates clock gates have SCE off cg_test_en"
+}
+
+write_db $build/scan_stitch.odb
+write_stage_report scan_stitch func
