@@ -20,8 +20,8 @@ $(BUILD)/spares.odb: flow/spares.tcl $(COMMON) $(BUILD)/scan_stitch.odb $(SDC)
 
 # The functional repair comes first, then hold in shift and in mbist, one session each.
 define run_mode_hold
-	start=$$(date +%s); MODE=$(1) FROM=$(2) TO=$(3) $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/$(3).log; \
-	status=$${PIPESTATUS[0]}; echo "$(3) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+	start=$$(date +%s); MODE=$(1) FROM=$(2) TO=$(3) $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/cts_$(1).log; \
+	status=$${PIPESTATUS[0]}; echo "cts_$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
 endef
 
 $(BUILD)/cts.odb: flow/cts.tcl flow/mode_hold.tcl $(COMMON) $(BUILD)/detail_place.odb $(SDC)
@@ -35,14 +35,14 @@ $(BUILD)/global_route.odb: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb $(SD
 $(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
 	$(call run_stage,detail_route)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: flow/finish.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
 	$(call run_stage,finish)
 
 # stream, then fill in the top cell
 $(BUILD)/final.gds: flow/gds.py flow/fill.py $(BUILD)/final.def
-	start=$$(date +%s); python3 flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds 2>&1 | tee $(BUILD)/gds.log && \
-	python3 flow/fill.py $(BUILD)/final_unfilled.gds $@ 2>&1 | tee -a $(BUILD)/gds.log; status=$${PIPESTATUS[0]}; \
-	echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+	start=$$(date +%s); python3 flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds > $(BUILD)/gds.log 2>&1 && \
+	python3 flow/fill.py $(BUILD)/final_unfilled.gds $@ >> $(BUILD)/gds.log 2>&1; status=$$?; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; cat $(BUILD)/gds.log; test $$status -eq 0
 
 # slow setup and fast hold of every mode on a checkpoint after the tree (STAGE=cts, global_route or final)
 STAGE ?= final

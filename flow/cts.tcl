@@ -85,7 +85,8 @@ proc pin_register_arrival {macro} {
 
 # SRAM clock buffers
 # Each macro gets a buffer of its own beside its pin edge, fed from the trunk net whose arrival best
-# fits the 0.9 ns offset. We count 0.25 ns for the buffer and 0.4 ps per micron of wire to it.
+# fits the 0.9 ns offset. The first pick counts 0.25 ns for the buffer and 0.4 ps per micron of wire
+# to it, and the second pick uses the delay measured on the placed buffer.
 set sram_offset 0.9
 set trunk [ungated_trunk_nets]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]

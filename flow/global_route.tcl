@@ -34,8 +34,9 @@ report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
 # repair on routed estimates
+# Slew and capacitance were repaired after the tree. Here repair_design reroutes every net it touches
+# and did not finish a pass in 14 minutes with the overflow above, so only timing is repaired.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 72
 detailed_placement
