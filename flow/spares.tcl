@@ -7,11 +7,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 proc um {value} { return [ord::microns_to_dbu $value] }
 
+# One of each keeps the 80 groups that the 150 um reach needs near 1% of the instances.
 set group_cells {
-  nand2 sg13g2_nand2_1 2
-  nor2 sg13g2_nor2_1 2
-  inv sg13g2_inv_1 2
-  buf sg13g2_buf_1 2
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  inv sg13g2_inv_1 1
+  buf sg13g2_buf_1 1
   mux2 sg13g2_mux2_1 1
   flop sg13g2_dfrbpq_1 1
 }

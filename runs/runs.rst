@@ -69,3 +69,43 @@ counts need global and detailed routing, which no run has reached yet.
      - not run
      - 56,454, 965,691
      - ``003_placement_timing.rst``
+   * - scan stitching, spares, detailed placement
+     - 92d3ad3 (flow 107039a)
+     - detailed placement
+     - +0.040
+     - 0
+     - -0.299
+     - not run
+     - not run
+     - 57,421, 976,688
+     - ``004_back_end_first_pass.rst``
+   * - clock tree, hold repair in every mode
+     - 92d3ad3 (flow 107039a)
+     - clock tree
+     - +0.057
+     - 0
+     - +0.040
+     - not run
+     - not run
+     - 61,665, 1,088,255
+     - ``004_back_end_first_pass.rst``
+   * - global route, adjustments 0.5/0.65/0.5/0.15/0.15
+     - 92d3ad3 (flow 107039a)
+     - global route, stopped in repair
+     - not read
+     - not read
+     - not read
+     - 5,732
+     - not run
+     - 61,665, 1,088,255
+     - ``004_back_end_first_pass.rst``
+   * - unit fences at global placement
+     - 92d3ad3
+     - stopped at global placement (GPL-0301)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``004_back_end_first_pass.rst``
