@@ -570,30 +570,44 @@ Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The 784 um macros stand in two columns flush with the west and east core
-edges. At 1,903 um width they leave a spine of 334 um. The macro rows take
-3 x 118.78 + 4 x 64.36 = 614 um of the height, leaving 850 um for channels.
+edges. The first synthesis (commit 92d3ad3) gives a core of 2,075.52 x
+1,595.16 um, so the spine between the columns is 506.56 um wide. The macro
+rows take 3 x 118.78 + 4 x 64.36 = 614 um of the height, leaving 981 um for
+the bands.
 
 ==================  ============  ======  =====================================================
 Band                Macros        Height  Logic
 ==================  ============  ======  =====================================================
-north band          none          60      read-sample input registers, clk entry
+north band          none          40      read-sample input registers, clk entry
 row 1, R0           WB0, WB1      119
-channel B                         250     bin processor, weight update at the WB pin edges
+channel B                         388     bin processor, weight update at the WB pin edges
 row 2, MX           SA, SE        119
 row 3, R0           TB0, TB1      64
-channel C1                        170     bank registers of TB0..TB3, framer, wr_* pins (west)
+channel C1                        247     bank registers of TB0..TB3, framer, wr_* pins (west)
 row 4, MX           TB2, TB3      64
 row 5, R0           TB4, TB5      64
-channel C2                        170     bank registers of TB4..TB7
+channel C2                        247     bank registers of TB4..TB7
 row 6, MX           TB6, TB7      64
-south band, MX      DL (west)     119     subtractor, output registers (beside DL)
-spare                             90
+south band          none          60      subtractor, output registers, DL pin registers
+row 7, MX           DL (west)     119     (beside DL: subtractor)
 ==================  ============  ======  =====================================================
 
-Rows 2 and 3, and rows 4 and 5, stand back to back. The butterflies, crossbar
-and sequencer sit in the spine between C1 and C2. The ring node and test ports
-sit at the east end of channel B. The pass-through registers sit in the spine
-near mid-height so that each flight is about 700 um.
+Band heights are nominal; each row is snapped down to the standard-cell row
+grid, which moves a band by up to 3.78 um. Rows 2 and 3, and rows 4 and 5,
+stand back to back. The butterflies, crossbar and sequencer sit in the spine
+between C1 and C2. The ring node and test ports sit at the east end of channel
+B. The pass-through registers sit in the spine near mid-height so that each
+flight is about 700 um.
+
+Metal2 and Metal4 are blocked over the whole width of a macro, so every net
+between two bands runs vertically in the spine. A net whose pins lie above
+and below a macro row away from the spine detours through it, which costs up
+to 1,500 um of wire. Two rules keep such nets few. The north band and the band
+above the delay line hold only their port and pin registers, so the height
+goes to channel B and channels C1 and C2, where the units live. Every
+register on a macro pin is placed beside its pin before global placement,
+several rows deep in pin order, so that it holds its unit's logic in the
+channel that the pin faces.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -58,3 +58,24 @@ drc: $(BUILD)/final.gds
 	mkdir -p $(BUILD)/drc
 	python3 $(DRC_DECK) --path=$(BUILD)/final.gds --topcell=xtc --run_dir=$(BUILD)/drc --mp=$(NUM_THREADS) \
 	  --density_thr=$(NUM_THREADS) 2>&1 | tee $(BUILD)/drc.log
+
+# hand-off views: GDS, abstract, a timing model for each corner, netlists, parasitics, constraints
+.PHONY: handoff signoff
+handoff: $(BUILD)/handoff/xtc_fast.lib
+
+$(BUILD)/handoff/xtc_slow.lib: flow/handoff.tcl $(BUILD)/final.odb $(BUILD)/final.gds
+	start=$$(date +%s); CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_slow.log; \
+	status=$${PIPESTATUS[0]}; echo "handoff_slow $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+
+$(BUILD)/handoff/xtc_fast.lib: flow/handoff.tcl $(BUILD)/handoff/xtc_slow.lib
+	CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+# The whole sign-off from a clean checkout: the layout to the filled GDS and the hand-off views, the
+# sign-off command on every group, then our own checks and their planted faults. Every part runs,
+# and the target fails if any of them failed.
+signoff: handoff
+	@failed=""; \
+	signoff run signoff/xtc.toml -j $(NUM_THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-check-faults || failed="$$failed own-check-faults"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

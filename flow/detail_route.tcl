@@ -41,6 +41,11 @@ puts [format "decap: %.0f um2 of %.0f um2 free row area (%.1f%%)" $decap $free $
 # routing
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
 set route_options [list -output_drc $build/detail_route_drc.rpt -save_guide_updates -verbose 1]
+# A pass that only has to show every class of miss may bound the router's iterations
+# (DETAIL_ROUTE_ITERATIONS); the default is the router's own limit.
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
 detailed_route {*}$route_options
 
 # antennas left by the router

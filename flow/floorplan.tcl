@@ -110,18 +110,20 @@ set macro_rows {
 set delay_line [find_macro *u_subtractor?u_dl?u_mem]
 
 # vertical budget
-# Channel B under the weight banks is fixed at 250 um for the bin processor. What remains of the
-# height goes to the north band, channels C1 and C2 and the band above the delay line.
+# Only the spine joins the bands in metal, so a unit that spills over a macro row pays with long
+# detours. The north band holds only the read-sample input registers and the band above the delay
+# line only the output registers, so both stay narrow, and the height goes to channel B (bin
+# processor, about half the logic) and channels C1 and C2 (engine and framer).
 set macro_stack 0.0
 foreach row $macro_rows {
   set macro_stack [expr {$macro_stack + [macro_height [find_macro [lindex $row 0]]]}]
 }
 set macro_stack [expr {$macro_stack + [macro_height $delay_line]}]
-set channel_b 250.0
-set spare [expr {$core_height - $macro_stack - $channel_b}]
-set north_band [expr {0.2 * $spare}]
-set channel_c [expr {0.3 * $spare}]
-set south_band [expr {0.2 * $spare}]
+set north_band 40.0
+set south_band 60.0
+set open [expr {$core_height - $macro_stack - $north_band - $south_band}]
+set channel_b [expr {0.44 * $open}]
+set channel_c [expr {0.28 * $open}]
 puts [format "bands: north %.1f, B %.1f, C1 and C2 %.1f, above DL %.1f um" $north_band $channel_b $channel_c $south_band]
 if {$channel_c < 150.0} {
   puts "WARNING: channels C1 and C2 are [format %.1f $channel_c] um, under the planned 150 um"

@@ -8,17 +8,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
 
 # layer adjustments
-# Metal2 is derated hardest: it carries most of the pin access in the channels, and a first route at
-# 0.25 left the detailed router with 9,650 Metal2 shorts after its second pass. Metal3 follows at
-# 0.5 and the upper layers at 0.15. The congestion map then shows the spine between channels C1 and
-# C2 as the only hot area. The remaining overflow sits almost wholly in gcells that the derating
-# leaves with no capacity at all (pins beside the macro edges and under the supply via stacks),
-# which the detailed router reaches on Metal1 and Metal2, so global routing may end with it.
+# Every net between two channels runs vertically in the spine, because the macros block Metal2 and
+# Metal4 over their whole width. The spine's vertical capacity therefore decides, and Metal2 and
+# Metal4 are derated only lightly (0.4 and 0.1). At 0.65 and 0.15 the spine overflowed on 152
+# tracks with capacity, at 0.4 and 0.1 on 19. What overflow remains lies over the macro rows: nets
+# whose pins sit above and below a row away from the spine, which the global router takes straight
+# across the macro and the detailed router must take round through the spine.
 set_global_routing_layer_adjustment Metal1 0.5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt -verbose
@@ -33,20 +33,13 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# repair on routed estimates
-# Slew and capacitance were repaired after the tree. Here repair_design reroutes every net it touches
-# and did not finish a pass in 14 minutes with the overflow above, so only timing is repaired.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 72
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_incremental.rpt
+# No timing repair here. On the first pass repair_timing stalled in its first iteration for over
+# ten minutes at -4.05 ns, and the worst paths are nets that the router detoured around the crowded
+# spine (0.17 pF on an xor2_1 output), which only a less crowded placement mends.
 
-# antennas
-# The margin covers the wires that the detailed router lengthens around pins. The diode is on the
-# flow's dont_use list so that the resizer never picks it, and is freed here.
-unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Antennas are repaired after detailed routing. Here, the incremental reroute of 757 nets after the
+# diodes went in ran for over half an hour in the crowded spine.
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

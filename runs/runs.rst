@@ -3,8 +3,10 @@ Runs
 
 Setup figures are at the slow corner in ``func`` with ideal clocks, hold at
 the fast corner before any hold repair (it waits for the clock tree). Area
-is the standard-cell area without the 826,124 um2 of macros. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet.
+is the standard-cell area without the 826,124 um2 of macros. From the clock
+tree on, setup and hold are propagated. Overflow is the global router's total.
+The placement trials of ``005_spine_routability.rst`` were routed globally
+before the clock tree, with no timing read.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +101,53 @@ counts need global and detailed routing, which no run has reached yet.
      - not run
      - 61,665, 1,088,255
      - ``004_back_end_first_pass.rst``
-   * - unit fences at global placement
-     - 92d3ad3
-     - stopped at global placement (GPL-0301)
+   * - unit fences at global placement, two fences and free cells
+     - 92d3ad3, units kept in synthesis
+     - stopped at global placement (GPL-0305)
      - not run
      - not run
      - not run
      - not run
      - not run
+     - 44,380 synthesized
+     - ``005_spine_routability.rst``
+   * - unit fences covering every cell
+     - 92d3ad3, units kept in synthesis
+     - global route before the tree
      - not read
-     - ``004_back_end_first_pass.rst``
+     - not read
+     - not read
+     - 34,447
+     - not run
+     - 44,380 synthesized
+     - ``005_spine_routability.rst``
+   * - spine corridors (soft blockages)
+     - 92d3ad3
+     - global route before the tree
+     - not read
+     - not read
+     - not read
+     - 8,830
+     - not run
+     - 43,260 synthesized
+     - ``005_spine_routability.rst``
+   * - layer adjustments 0.5/0.4/0.3/0.1/0.1
+     - 92d3ad3
+     - global route before the tree
+     - not read
+     - not read
+     - not read
+     - 3,845
+     - not run
+     - 43,260 synthesized
+     - ``005_spine_routability.rst``
+   * - pin registers at the SRAM pins, narrow north and south bands
+     - 92d3ad3
+     - global route before the tree
+     - not read
+     - not read
+     - not read
+     - 2,269
+     - not run
+     - 43,260 synthesized
+     - ``005_spine_routability.rst``

@@ -62,8 +62,17 @@ if {[catch {
           if {[$net getSigType] in {POWER GROUND}} {
             set tied 1
           }
+          # A spare flop stays on the clock tree with D held on its own Q, so that it is clocked and
+          # timed like any register and an ECO needs no new clock route.
+          if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set tied 1
+          }
           foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)} [[[$driver getInst] getMaster] getName]]} {
+            if {![$driver isOutputSignal]} continue
+            if {[regexp {^sg13g2_tie(hi|lo)} [[[$driver getInst] getMaster] getName]]} {
+              set tied 1
+            }
+            if {[$driver getInst] eq $inst && [[$iterm getMTerm] getName] eq "D"} {
               set tied 1
             }
           }
