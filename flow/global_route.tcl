@@ -33,9 +33,19 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# No timing repair here. On the first pass repair_timing stalled in its first iteration for over
-# ten minutes at -4.05 ns, and the worst paths are nets that the router detoured around the crowded
-# spine (0.17 pF on an xor2_1 output), which only a less crowded placement mends.
+# repair on routed estimates
+# The resizer works on the global routes' parasitics outside an incremental session, and the nets
+# that it changed are routed again afterwards. Run inside the session, as on the first pass, every
+# change was routed at once and the first iteration had not ended after ten minutes.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 72
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
 
 # Antennas are repaired after detailed routing. Here, the incremental reroute of 757 nets after the
 # diodes went in ran for over half an hour in the crowded spine.
