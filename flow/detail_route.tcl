@@ -49,11 +49,14 @@ if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIO
 detailed_route {*}$route_options
 
 # antennas left by the router
-# Each round reroutes the repaired nets, so we stop after two.
-unset_dont_use sg13g2_antennanp
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  detailed_route {*}$route_options
+# Decap and filler close every gap before routing, so the diodes that repair_antennas places find no
+# site (DPL-0036 on 887 diodes in the first pass). Antennas are repaired at global routing, and what
+# the router leaves is counted here and judged at sign-off.
+utl::teeStringBegin
+check_antennas -report_file $build/detail_route_antennas.rpt
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+  error "check_antennas gave no count"
 }
 global_connect
 
@@ -63,4 +66,5 @@ set violations [regexp -all -line {^\s*violation type} [exec cat $build/detail_r
 set report [open $build/detail_route.rpt a]
 puts $report [format "decap %.1f%% of the free row area" $decap_share]
 puts $report "router violations $violations"
+puts $report "antenna nets $antenna_nets"
 close $report

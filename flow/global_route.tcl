@@ -47,9 +47,13 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# Antennas are repaired after detailed routing. Here, the incremental reroute of 757 nets after the
-# diodes went in ran for over half an hour in the crowded spine.
-
+# antennas
+# Repaired here, while the rows still have room for the diodes: decap and filler close every gap
+# before detailed routing. The margin covers the wires that the detailed router lengthens around pins.
+# Its reroute must accept the overflow that the global route ended with (GRT-0232 otherwise).
+# The diode is on the flow's dont_use list so that the resizer never picks it, and is freed here.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

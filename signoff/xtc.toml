@@ -36,6 +36,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the grid and stitched by placement"
 
+# clock-domain crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_reg"]
+reason = "core reset, synchronized for assertion and release by xtc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_reg"]
+reason = "ring reset, synchronized for assertion and release by xtc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.transfer_request_reg", "u_ring.transfer_acknowledge_reg", "u_sequencer.held_reg"]
+reason = "ring-to-core settings handshake: request and acknowledge, and the core's request for a new set, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_data_*__reg"]
+to = ["set_data_*__reg"]
+reason = "settings held by the ring node for the whole handshake and taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["status_*__reg"]
+to = ["u_ring.u_node.u_status_sync.stage1_*"]
+reason = "MBIST running and done flags read by the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_*__reg"]
+to = ["u_ring.u_node.fail_map_*__reg"]
+reason = "MBIST fail map, static once the synchronized done flag is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.u_node.pair_map2_3_"]
+to = ["scan_out"]
+reason = "a chain ends on a ring node register; scan_out is read only in shift, where the ring node runs on clk"
+
 [power]
 workload = "test=workload"
 
