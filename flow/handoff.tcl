@@ -10,7 +10,7 @@ set corner $::env(CORNER)
 set views $build/handoff
 file mkdir $views
 read_spef $build/final.spef
-write_timing_model -corner $corner -library_name xtc_$corner $views/xtc_$corner.lib
+write_timing_model -scene $corner -library_name xtc_$corner $views/xtc_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/xtc.lef
@@ -18,7 +18,7 @@ if {$corner eq "slow"} {
   write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views/xtc_lvs.v
   file copy -force $build/final.spef $views/xtc.spef
   file copy -force $build/final.gds $views/xtc.gds
-  foreach mode {func mbist shift} {
-    file copy -force $constraints/$mode.sdc $views/xtc_$mode.sdc
-  }
+  # The mode files source the shared core constraints by relative path, so the folder goes whole.
+  file delete -force $views/constraints
+  file copy -force $constraints $views/constraints
 }

@@ -82,8 +82,10 @@ proc remove_driver_tree {net} {
 }
 
 # stitch
+# The chain report lists every flop in shift order, in the form of report_dft_plan, for the scan
+# shift check. The log gets a summary.
 set report [open $build/scan_chains.txt w]
-puts $report [format "%-6s %-7s %-60s %s" chain length first last]
+puts [format "%-6s %-7s %-60s %s" chain length first last]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -108,11 +110,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   $scan_out connect $previous
-  puts $report [format "%-6d %-7d %-60s %s" $chain [llength $members] \
+  puts [format "%-6d %-7d %-60s %s" $chain [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts $report "Scan chain 'chain_$chain' has [llength $members] cells ([llength $members] bits)"
+  foreach flop $members {
+    puts $report "  [$flop getName] (clk, rising)"
+  }
 }
 close $report
-puts [exec cat $build/scan_chains.txt]
 
 # every SCD now comes from the chain, never from the flop itself
 set self_loops 0

@@ -151,3 +151,43 @@ before the clock tree, with no timing read.
      - not run
      - 43,260 synthesized
      - ``005_spine_routability.rst``
+   * - first full pass, clock tree
+     - 99e96b8
+     - clock tree, hold repair in every mode
+     - +0.059
+     - 0
+     - +0.043
+     - not run
+     - not run
+     - 61,247, 1,087,098
+     - ``006_first_full_pass.rst``
+   * - first full pass, global route without repair
+     - 99e96b8
+     - global route
+     - -2.017
+     - -250.0
+     - -0.326
+     - 331
+     - not run
+     - 61,247, 1,087,098
+     - ``006_first_full_pass.rst``
+   * - first full pass, global route with repair
+     - acd61bb
+     - global route
+     - -0.267
+     - -0.551
+     - -0.179
+     - 331 before repair
+     - not run
+     - 62,028, 1,100,176
+     - ``006_first_full_pass.rst``
+   * - first full pass, routed, sign-off
+     - acd61bb
+     - filled GDS, full sign-off (FAIL)
+     - -5.466
+     - not read
+     - -0.723 (slow), -0.154 (fast)
+     - -
+     - 211 router, 237 DRC
+     - 62,028, 1,100,176
+     - ``006_first_full_pass.rst``

@@ -59,6 +59,13 @@ foreach inst [dict get $groups $victim] {
       lappend nets $net
     }
   }
+}
+# the flow marks the spares and their tie nets dont_touch
+foreach net $nets {
+  $net setDoNotTouch 0
+}
+foreach inst [dict get $groups $victim] {
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 foreach net $nets {
