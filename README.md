@@ -21,8 +21,8 @@ on it fails on the items listed under Open below and in `signoff/pending`.
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` | 5d6bf46 |
-| Line and branch coverage | 90% | pass | `signoff --only coverage` | 6ebcbf5 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff --only mutants` | 5d6bf46 |
+| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` | c973ec5 |
+| Mutants | 26 of 30, 14 of 20 in control | 90% of all, 75% in control | sign-off `mutants` | c973ec5 |
 | Utilization at the scanned netlist | 53% | 53.00% | `make place` (`check-floorplan`) | 99e96b8 |
 | Outline | 1.3:1 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 92d3ad3 |
 | Setup after placement, func, slow corner | WNS no worse than -0.38 ns | -0.033 ns, TNS -0.033 ns | `make detail_place` | 99e96b8 |
@@ -40,7 +40,7 @@ on it fails on the items listed under Open below and in `signoff/pending`.
 | Router violations, antenna nets, DRC, LVS | 0 | 211, 345, 237, 1 short | sign-off `routing`, `antenna`, `drc`, `lvs` | acd61bb |
 | Gate-level testbench on the final netlist, equivalence to synthesis | pass | 24 of 24, 6 of 6 | sign-off `gatesim`, `equiv` | acd61bb |
 | Clock-domain crossings | all listed | 13 of 13 | sign-off `crossings` | c973ec5 |
-| Own checks and their planted faults | pass | 5 of 5, 5 faults fail as planted | `make own-checks`, `make own-check-faults` | this landing |
+| Own checks and their planted faults | pass | 5 of 5, 5 faults fail as planted | `make own-checks`, `make own-check-faults` | 224adbe |
 | Scan shift through every chain of the final netlist | pass | 8 chains, 7,923 flops, 5,994 shift cycles | `make check-scan-shift` | acd61bb |
 | Four-state reset simulation | no unknown control output | 1,654 samples known, 0 unknown | `make check-x-reset` | acd61bb |
 | Spare cells within 150 um of every flop, about 1% | met | 76 groups, worst flop 147.7 um, 0.98% of instances | `make check-spare-cells` | acd61bb |
