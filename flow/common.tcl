@@ -122,6 +122,17 @@ proc check_flow_rules {} {
 }
 
 # stage report: area, placement density and slow-corner timing of the mode in this session
+# Antenna nets on the routed design, from check_antennas' own count. No count stops the stage.
+proc antenna_net_count {report_file} {
+  utl::teeStringBegin
+  check_antennas -report_file $report_file
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> count]} {
+    error "check_antennas gave no count"
+  }
+  return $count
+}
+
 proc write_stage_report {stage mode} {
   global build
   set block [ord::get_db_block]

@@ -52,12 +52,7 @@ detailed_route {*}$route_options
 # Decap and filler close every gap before routing, so the diodes that repair_antennas places find no
 # site (DPL-0036 on 887 diodes in the first pass). Antennas are repaired at global routing, and what
 # the router leaves is counted here and judged at sign-off.
-utl::teeStringBegin
-check_antennas -report_file $build/detail_route_antennas.rpt
-set antenna_log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  error "check_antennas gave no count"
-}
+set antenna_nets [antenna_net_count $build/detail_route_antennas.rpt]
 global_connect
 
 write_db $build/detail_route.odb

@@ -9,13 +9,7 @@ global_connect
 check_placement -verbose
 check_flow_rules
 
-utl::teeStringBegin
-check_antennas -report_file $build/antennas.rpt
-set antenna_log [utl::teeStringEnd]
-regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-if {![info exists antenna_nets]} {
-  set antenna_nets 0
-}
+set antenna_nets [antenna_net_count $build/antennas.rpt]
 
 # spare reach on the final placement
 set block [ord::get_db_block]

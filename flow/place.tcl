@@ -14,11 +14,7 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 # through the spine. Fixed at the pins, the registers hold each unit's logic in its own channel.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu 10.0]
-set rows_by_y {}
-foreach row [$block getRows] {
-  lappend rows_by_y $row
-}
-set pinned 0
+set pin_registers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -45,7 +41,7 @@ foreach macro [$block getInsts] {
 
   # rows beside the pin edge, nearest first
   set candidates {}
-  foreach row $rows_by_y {
+  foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
     if {$pins_down && [$row_box yMax] <= [$box yMin] - $halo} {
@@ -87,19 +83,13 @@ foreach macro [$block getInsts] {
         $inst setPlacementStatus FIRM
         lset cursors $slot [expr {$left + $width}]
         set placed 1
-        incr pinned
+        lappend pin_registers $inst
       }
     }
     incr index
   }
 }
-puts "SRAM pin registers placed: $pinned"
-set pin_registers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
-    lappend pin_registers $inst
-  }
-}
+puts "SRAM pin registers placed: [llength $pin_registers]"
 
 # The macros fill over half of the core, so a moderate density spreads the cells through the
 # channels and the spine instead of packing them against the pin edges. The buffers of the

@@ -3,7 +3,8 @@ First full pass to a filled GDS and a full sign-off run
 
 The RTL of 92d3ad3 went through the whole flow once with the floorplan and
 placement of 99e96b8 and the global-route repair of acd61bb, on 12 to 14
-threads: placement, scan stitching, spares, clock tree with hold repair in
+threads (detailed routing as in c973ec5, without its antenna repair at
+global routing): placement, scan stitching, spares, clock tree with hold repair in
 every mode, global routing with repair, decap, detailed routing bounded to
 eight iterations (``DETAIL_ROUTE_ITERATIONS=8``), filler, extraction, GDS and
 fill. ``signoff run signoff/xtc.toml`` then judged the result with every group.

@@ -49,7 +49,7 @@ on it fails on the items listed under Open below and in `signoff/pending`.
 Cells and areas exclude the 13 macros. The figure of each row comes from the
 run named beside it; build logs stay in `build/`, outside the repository.
 The routed figures come from one pass of `make gds` with
-`DETAIL_ROUTE_ITERATIONS=8` and 12 threads (`runs/006_first_full_pass.rst`).
+`DETAIL_ROUTE_ITERATIONS=8` and 12 threads (`runs/006_first_full_pass.rst`). That pass ran the scripts of acd61bb except detailed routing, which already counted antennas instead of repairing them as in c973ec5; the antenna repair at global routing that c973ec5 adds was not in it.
 
 ## What is closed and what is open
 
