@@ -32,11 +32,25 @@ foreach macro {64x64 256x64 256x32} {
 read_slang {*}$slang_args {*}$files
 hierarchy -check -top $top
 
+# register arrays
+# Unpacked arrays arrive as memories. We map them to one register per element before synth, because
+# its memory pass would widen them and the element index would be lost from the flop names. The
+# twiddle tables are ROMs and stay with synth.
+memory_collect
+memory_map * xtc_twiddle_rom* %d
+
 # The pin registers of every SRAM wrapper see the same BIST broadcast, and a flat optimization would
 # merge them into one flop that drives all 13 macros. We keep the port module whole until mapping is
 # done, so each macro keeps its own registers at its pins.
 setattr -mod -set keep_hierarchy 1 xtc_sram_port*
-synth -top $top -flatten -booth -noabc
+
+# State machines keep the RTL's encoding, so that every state register pairs with its RTL register.
+synth -top $top -flatten -booth -noabc -nofsm
+
+# flop names
+# Flops are named here after the RTL register they hold (u_engine.u_aux.aux_rdata[5]_reg). After the
+# purge below, the output net often keeps the name of a port of another module instead.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt_clean -purge
 
 # flops
@@ -69,9 +83,24 @@ splitnets -format __
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
-# Flops take the name of the register they hold (u_engine.u_tb0.mem_bist_en_reg), so constraints and
-# later stages can find them in the flat layout.
-yosys rename -wire -suffix _reg t:sg13g2_dfrbpq_1
+# flop name form
+# Bit names take the form of the split nets (aux_rdata_5__reg), which the rtl check of signoff pairs
+# with the RTL's bits as well as the bracketed form.
+set flop_list $build/flops.txt
+tee -q -o $flop_list select -list t:sg13g2_dfrbpq_1
+set handle [open $flop_list]
+set flops [split [string trim [read $handle]] "\n"]
+close $handle
+file delete $flop_list
+yosys cd $top
+foreach flop $flops {
+  set name [string range $flop [string length $top/] end]
+  if {[regsub {\[(\d+)\]_reg$} $name {_\1__reg} bit_name]} {
+    yosys rename $name $bit_name
+  }
+}
+yosys cd ..
+
 check -assert
 stat -liberty $stdcell_lib
 tee -o $build/synth_stat.txt stat -liberty $stdcell_lib

@@ -51,30 +51,30 @@ reason = "ring reset, synchronized for assertion and release by xtc_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.transfer_request_reg", "u_ring.transfer_acknowledge_reg", "u_sequencer.held_reg"]
+from = ["u_ring.u_node.transfer_request_reg", "u_ring.u_receiver.transfer_acknowledge_reg", "u_sequencer.held_reg"]
 reason = "ring-to-core settings handshake: request and acknowledge, and the core's request for a new set, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.transfer_data_*__reg"]
-to = ["set_data_*__reg"]
+from = ["u_ring.u_node.transfer_data_*__reg"]
+to = ["u_ring.u_receiver.set_data_*__reg"]
 reason = "settings held by the ring node for the whole handshake and taken on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["status_*__reg"]
+from = ["u_sequencer.status_*__reg"]
 to = ["u_ring.u_node.u_status_sync.stage1_*"]
 reason = "MBIST running and done flags read by the ring node"
 
 [[crossing]]
 scheme = "qualified"
-from = ["status_*__reg"]
+from = ["u_sequencer.status_*__reg"]
 to = ["u_ring.u_node.fail_map_*__reg"]
 reason = "MBIST fail map, static once the synchronized done flag is seen"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.u_node.pair_map2_3_"]
+from = ["u_ring.u_node.pair_map2_3__reg"]
 to = ["scan_out"]
 reason = "a chain ends on a ring node register; scan_out is read only in shift, where the ring node runs on clk"
 
@@ -94,3 +94,8 @@ build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/drop_cells.t
 command = "make check-utilization"
 says = "FAIL utilization"
 needs = ["build/flow/place.odb"]
+
+# aux queue bits that only ever hold a constant
+[[retimed]]
+registers = ["aux_req[69]", "aux_req[72]", "u_engine.u_aux.g_queue[0].entry[14]", "u_engine.u_aux.g_queue[0].entry[30]", "u_engine.u_aux.g_queue[0].entry[46]", "u_engine.u_aux.g_queue[0].entry[62]", "u_engine.u_aux.g_queue[0].entry[73]", "u_engine.u_aux.g_queue[0].tail[14]", "u_engine.u_aux.g_queue[0].tail[30]", "u_engine.u_aux.g_queue[0].tail[46]", "u_engine.u_aux.g_queue[0].tail[62]", "u_engine.u_aux.g_queue[0].tail[73]", "u_engine.u_aux.g_queue[1].entry[14]", "u_engine.u_aux.g_queue[1].entry[30]", "u_engine.u_aux.g_queue[1].entry[46]", "u_engine.u_aux.g_queue[1].entry[63]", "u_engine.u_aux.g_queue[1].tail[14]", "u_engine.u_aux.g_queue[1].tail[30]", "u_engine.u_aux.g_queue[1].tail[46]", "u_engine.u_aux.g_queue[1].tail[63]", "u_engine.u_aux.g_queue[2].entry[14]", "u_engine.u_aux.g_queue[2].entry[30]", "u_engine.u_aux.g_queue[2].entry[46]", "u_engine.u_aux.g_queue[2].entry[63]", "u_engine.u_aux.g_queue[2].entry[69]", "u_engine.u_aux.g_queue[2].entry[72]", "u_engine.u_aux.g_queue[2].tail[14]", "u_engine.u_aux.g_queue[2].tail[30]", "u_engine.u_aux.g_queue[2].tail[46]", "u_engine.u_aux.g_queue[2].tail[63]", "u_engine.u_aux.g_queue[2].tail[69]", "u_engine.u_aux.g_queue[2].tail[72]"]
+reason = "these queue and request bits have no reset and every load gives them the same value, so synthesis replaces each with that constant"
