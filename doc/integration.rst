@@ -10,10 +10,9 @@ Outline and sides
 -----------------
 
 The outline is a rectangle sized for 53% utilization at 1.3:1, counting the
-13 SRAM macros and the standard cells after scan replacement. The figures of
-the current outline come from ``build/flow/floorplan.log`` and are listed in
-the README with the commit that made them. The outline is frozen with the
-RTL.
+13 SRAM macros and the standard cells after scan replacement. It is frozen
+with the RTL: the die is 2,083.20 x 1,602.72 um and the core 2,075.52 x
+1,595.16 um, with the core's lower left corner at (3.84, 3.78) um.
 
 ===========  ==============================================================
 Edge         Ports

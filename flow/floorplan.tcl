@@ -52,6 +52,18 @@ set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_he
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 puts [format "outline: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" $macro_area $cell_area $core_width $core_height]
 
+# frozen outline
+# The outline was fixed at RTL freeze, from the derivation above on the netlist of 92d3ad3. A netlist
+# that derives another outline is reported, and the frozen one stands.
+set frozen_width 2075.52
+set frozen_height 1595.16
+if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+  puts [format "outline: the netlist derives %.2f x %.2f um, the frozen core is %.2f x %.2f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
+
 # One row of margin in y and eight sites in x keep the pins off the standard-cell rows.
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
