@@ -21,10 +21,30 @@ proc read_physical_views {} {
   }
 }
 
-# wire estimates from the technology LEF
+# wire estimates
+# Capacitance per micron is fitted to the extracted first routed pass (flow/fit_wire_rc.py, sign-off
+# SPEF against routed length per layer and net). The technology LEF's area and edge values give about
+# half of it, and every repair before routing then worked on half the load. Sign-off scales the
+# extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and so do we. Resistance
+# is the LEF's, vias included. Signal wires take the mean of Metal2 to Metal5, which is within 1% of the routed mix,
+# and clock wires that of Metal4 and Metal5. Units are kohm/um and pF/um.
 proc set_wire_estimates {} {
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer resistance capacitance} {
+      Metal1 8.44e-4 1.56e-4
+      Metal2 5.15e-4 1.60e-4
+      Metal3 5.15e-4 1.88e-4
+      Metal4 5.15e-4 1.78e-4
+      Metal5 5.15e-4 2.10e-4
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2} {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+  }
 }
 
 # timing views, slow and fast, SRAMs in both
@@ -39,6 +59,12 @@ foreach master $sram_masters {
 # cells the resizer must leave alone
 # The clock gates are instantiated by the RTL wrappers only. Delay cells are kept for hold repair.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
+
+# electrical repair
+# The kit's slew limit at the slow corner is 2.5 ns, which lets a small gate drive a long wire and lose
+# nanoseconds on it (an inverter drove 0.55 pF with 3.4 ns of slew on the second pass). Repair aims at
+# half the limit.
+set design_repair_options {-slew_margin 50 -cap_margin 20}
 
 # routing layers
 set signal_bottom_layer Metal1
