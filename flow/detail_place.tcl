@@ -7,6 +7,21 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 estimate_parasitics -placement
 
+# buffers from synthesis
+# ABC buffers a high fanout as a chain: one mode select in the bin processor reached its loads through
+# thirteen sg13g2_buf_1 in a row, each with a fanout of ten, for 20 ns. We take every buffer out (the
+# spares are dont_touch and stay) and let the repair below build proper trees on placed loads.
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+puts "synthesis buffers removed: [llength $synthesis_buffers]"
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, so test_mode and scan_en get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
@@ -19,7 +34,7 @@ foreach port {test_mode scan_en} {
 # constant in func although both switch in shift (scan_en reaches every flop). We lift their case
 # analysis while the nets are repaired.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}$design_repair_options
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 detailed_placement
