@@ -22,12 +22,111 @@ foreach inst [$block getInsts] {
 }
 
 # trees for clk and, behind the clock mux, ring_clk
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most. The tree
+# keeps its wires off the macros, which no wire can cross upright on Metal4 without jogs.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -obstruction_aware -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# clock entry buffer
+# The tree's root buffer stands at the centre of its sinks, some 850 um from the clk pin, and the
+# port's driver would carry that whole wire (0.38 ns of slew on the first pass). A buffer just inside
+# the pin takes the wire over. The ring_clk pin lies beside the ring node and its clock mux, which the
+# constraints find as the port's first cells, so it keeps its direct connection.
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 6.0]
+foreach port {clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set entry_net [odb::dbNet_create $block ${port}_entry]
+  $entry_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${port}_entry_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $entry_net
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - 4 * $inset)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# clock gates beside their trees
+# The placer puts each clock gate among the registers that it drove before the tree. Once the tree is
+# built a gate drives only its root buffers, and sg13g2_slgcp_1 is weak: on the first pass the delay
+# line's write gate drove 0.35 pF to a root buffer 150 um away, with a slew of 2.2 ns. We move each
+# gate to the centre of its loads, and the legalization below finds it a site.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    incr loads
+  }
+  if {$loads} {
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  }
+}
+
+# clock buffers over the fanout limit
+# Where a branch is shorter than the buffer distance the tree builder joins two levels, and the joined
+# buffer drives 16 (five such buffers on the first pass). We split its loads by position into groups of
+# at most eight, each behind a new buffer at the group's centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads [list [[$iterm getInst] getBBox] $iterm]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] <= $limit} continue
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set by_x [lsort -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $loads]
+    set groups [expr {([llength $by_x] + $limit - 1) / $limit}]
+    set size [expr {([llength $by_x] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $by_x]} {incr first $size} {
+      set group [lrange $by_x $first [expr {$first + $size - 1}]]
+      set name "clkbuf_split_$added"
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block "clknet_split_$added"]
+      $group_net setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load box iterm
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      incr added
+    }
+  }
+  puts "clock fanout: $added buffers added"
+}
+split_clock_fanout 8
 
 # nets of the ungated clk trunk, with the arrival at their driver
 proc ungated_trunk_nets {} {
@@ -273,7 +372,7 @@ proc remove_rebuffer_chains {} {
 
 # repair at both corners
 remove_rebuffer_chains
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin 0.05 -max_utilization 65
 detailed_placement
 estimate_parasitics -placement

@@ -8,9 +8,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
 
 # layer adjustments
-# Every net between two channels runs vertically in the spine, because the macros block Metal2 and
-# Metal4 over their whole width. The spine's vertical capacity therefore decides, and Metal2 and
-# Metal4 are derated only lightly (0.4 and 0.1). At 0.65 and 0.15 the spine overflowed on 152
+# Most nets between two channels run vertically in the spine, because the macros block Metal2 over
+# their whole width and Metal4 over most of it. The spine's vertical capacity therefore decides, and
+# Metal2 and Metal4 are derated only lightly (0.4 and 0.1). At 0.65 and 0.15 the spine overflowed on 152
 # tracks with capacity, at 0.4 and 0.1 on 19. What overflow remains lies over the macro rows: nets
 # whose pins sit above and below a row away from the spine, which the global router takes straight
 # across the macro and the detailed router must take round through the spine.
@@ -37,7 +37,7 @@ report_checks -path_delay min -corner fast -format end -group_path_count 5
 # The resizer works on the global routes' parasitics outside an incremental session, and the nets
 # that it changed are routed again afterwards. Run inside the session, as on the first pass, every
 # change was routed at once and the first iteration had not ended after ten minutes.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 72
 global_route -start_incremental
