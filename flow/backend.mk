@@ -1,13 +1,14 @@
 # Back half of the flow: scan stitching and spares after global placement, then clock tree to GDS.
 # Included by the Makefile, which defines BUILD, OPENROAD, COMMON, SDC and run_stage.
 
-.PHONY: scan_stitch spares cts global_route detail_route finish gds mode-timing drc
+.PHONY: scan_stitch spares cts global_route detail_route eco finish gds mode-timing drc
 
 scan_stitch: $(BUILD)/scan_stitch.odb
 spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -35,7 +36,11 @@ $(BUILD)/global_route.odb: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb $(SD
 $(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
 	$(call run_stage,detail_route)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+# timing repair on extracted parasitics and an incremental route of what it changed
+$(BUILD)/eco.odb: flow/eco.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+	$(call run_stage,eco)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(SDC)
 	$(call run_stage,finish)
 
 # stream, then fill in the top cell

@@ -1,0 +1,89 @@
+# Timing ECO on the routed block: repair on extracted parasitics, then an incremental route
+source flow/common.tcl
+load_checkpoint detail_route
+set ::clock_tree_built 1
+read_mode func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners
+# One extraction with the kit's rules, written once a corner with the capacitance scale that sign-off
+# uses (1.12 slow, 0.88 fast) in the file's capacitance unit.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build/eco_extracted.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/eco_extracted.spef > $build/eco_$corner.spef
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "before the ECO: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+  [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+
+# every signal net's pins, places and cells, to find the nets that the ECO touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+# repair
+# Decap and filler close every gap of the rows, so they come out for the repair and go back after it.
+remove_fillers
+global_route -start_incremental
+repair_design {*}$design_repair_options
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 -max_utilization 75
+detailed_placement
+check_placement -verbose
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# wires of the touched nets
+# The incremental global route gives changed nets new guides, but their old wires stay in the database
+# until removed, and the detailed router would keep them.
+set after [net_signatures]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO: $touched nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_eco.rpt
+
+# routing
+set route_options [list -output_drc $build/eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
+detailed_route {*}$route_options
+set antenna_nets [antenna_net_count $build/eco_antennas.rpt]
+global_connect
+
+write_db $build/eco.odb
+write_stage_report eco func
+set violations [regexp -all -line {^\s*violation type} [exec cat $build/eco_drc.rpt]]
+set report [open $build/eco.rpt a]
+puts $report "nets rerouted $touched"
+puts $report "router violations $violations"
+puts $report "antenna nets $antenna_nets"
+close $report
