@@ -36,11 +36,12 @@ $(BUILD)/global_route.odb: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb $(SD
 $(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
 	$(call run_stage,detail_route)
 
-# timing repair on extracted parasitics and an incremental route of what it changed
+# Timing repair on extracted parasitics and an incremental route of what it changed. The stage is not
+# yet in the chain to the GDS: its detailed routing stops on the second pass's database (DRT-1010).
 $(BUILD)/eco.odb: flow/eco.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
 	$(call run_stage,eco)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(SDC)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
 	$(call run_stage,finish)
 
 # stream, then fill in the top cell

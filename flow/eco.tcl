@@ -55,12 +55,21 @@ global_connect
 
 # wires of the touched nets
 # The incremental global route gives changed nets new guides, but their old wires stay in the database
-# until removed, and the detailed router would keep them.
+# until removed, and the detailed router would keep them. Nets on the SRAM pins and the block's own
+# pins are routed again as well: the router cannot read back its own off-grid access to those pins
+# (DRT-1010, non-orthogonal wire) and stopped on the second pass.
 set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set off_grid [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set off_grid 1
+    }
+  }
+  if {!$off_grid && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
