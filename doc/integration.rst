@@ -48,13 +48,20 @@ reset included. Each flight has a budget of 4.1 ns outside the block.
 Power
 -----
 
-The block draws nothing on TopMetal2. Its grid is Metal1 followpins and
+The block draws no TopMetal2 wiring. Its grid is Metal1 followpins and
 TopMetal1 straps over the full height, with Metal5 straps across every SRAM
 macro joining the macros' Metal4 supply pins to TopMetal1. Each of ``VDD`` and
 ``VSS`` has six TopMetal1 pins on the north edge and six on the south edge,
 where the chip's TopMetal2 lands. The static drop limit is 2% per rail at
 1.25 times the full-adaptation power, shared between the block and the chip
 grid.
+
+The GDS does carry TopMetal2 fill (datatype 22, 40.6% density), because the
+kit's minimum global TopMetal2 density of 25% (TM2.c) holds for the block on
+its own and fails at 0% without it. The fill keeps 5 um from the die edge and
+from the rows of supply pins where the chip's TopMetal2 lands. The chip may
+remove it where it runs its own TopMetal2 across the block, and must then
+meet TM2.c at the chip level.
 
 Clocks and resets
 -----------------

@@ -573,8 +573,10 @@ The RTL is frozen at commit 92d3ad3. The first full pass to a filled GDS and
 its sign-off run asked for no RTL change, because each of their misses lies
 in the flow. A later RTL change needs a reason from a report, a review finding
 or a failing test. The synthesized standard cells of that RTL, with every flop
-counted as its scan twin, give S = 928,606 um^2 (43,260 cells), and the outline
-that 53% at 1.3:1 yields is fixed with it:
+counted as its scan twin, gave S = 928,606 um^2 (43,260 cells), and the outline
+that 53% at 1.3:1 yields is fixed with it. The netlist of d292dca, whose flops
+carry their RTL register names and whose state machines keep their encoding,
+has S = 927,942 um^2 (43,388 cells) and fills the frozen core to 52.98%.
 
 =====================  ==============================================
 Item                   Frozen value
@@ -582,7 +584,7 @@ Item                   Frozen value
 Die                    2,083.20 x 1,602.72 um, 3,338,786 um^2
 Core                   2,075.52 x 1,595.16 um (1.301:1), 3,310,786 um^2
 Margin, core to die    3.84 um (8 sites) east and west, 3.78 um (one row) north and south
-Utilization            53.00% on the placed design before the clock tree
+Utilization            52.98% on the placed design before the clock tree (d292dca)
 =====================  ==============================================
 
 Macro rows and channels

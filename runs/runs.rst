@@ -191,3 +191,53 @@ before the clock tree, with no timing read.
      - 211 router, 237 DRC
      - 62,028, 1,100,176
      - ``006_first_full_pass.rst``
+   * - second pass, detailed placement (fitted wire estimates, synthesis buffers removed)
+     - f288d3d
+     - detailed placement
+     - -1.864
+     - -33.3
+     - -0.295
+     - not run
+     - not run
+     - 58,821, 996,508
+     - ``007_second_pass.rst``
+   * - second pass, clock tree
+     - f288d3d
+     - clock tree, hold repair in every mode
+     - -0.313 (func), -0.345 (mbist)
+     - -1.31
+     - +0.039
+     - not run
+     - not run
+     - 63,406, 1,120,907
+     - ``007_second_pass.rst``
+   * - second pass, global route with repair
+     - f288d3d
+     - global route
+     - -0.975
+     - -60.8
+     - -0.027
+     - 413 before repair
+     - not run
+     - 66,650, 1,168,804
+     - ``007_second_pass.rst``
+   * - second pass variant, global route without setup repair
+     - f288d3d, setup repair left to the ECO
+     - global route
+     - -2.017
+     - -433.1
+     - -0.026
+     - 413 before repair
+     - not run
+     - 65,617, 1,156,945
+     - ``007_second_pass.rst``
+   * - second pass, routed, sign-off
+     - 99e3aee
+     - filled GDS, full sign-off (FAIL)
+     - -0.664
+     - -9.05
+     - +0.008 (func, fast), -0.602 (shift, slow)
+     - -
+     - 612 router, 37 DRC
+     - 66,650, 1,168,804
+     - ``007_second_pass.rst``

@@ -72,12 +72,6 @@ from = ["u_sequencer.status_*__reg"]
 to = ["u_ring.u_node.fail_map_*__reg"]
 reason = "MBIST fail map, static once the synchronized done flag is seen"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring.u_node.pair_map2_3__reg"]
-to = ["scan_out"]
-reason = "a chain ends on a ring node register; scan_out is read only in shift, where the ring node runs on clk"
-
 [power]
 workload = "test=workload"
 
