@@ -42,8 +42,8 @@ and in `signoff/pending`.
 | Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 0.47%, VSS 0.42% (85.6 mW) | sign-off `ir`, `power`, second pass | 99e3aee |
 | Router violations, antenna nets, DRC, LVS | 0 | 612, 97, 37 (router spacing only), 2 shorts | sign-off `routing`, `antenna`, `drc`, `lvs`, second pass | 99e3aee |
 | Gate-level testbench on the final netlist, equivalence to synthesis | pass | 24 of 24, 6 of 6 | sign-off `gatesim`, `equiv`, second pass | 99e3aee |
-| Registers against the RTL | pass | every register paired; 415 of 27,769 compare points rest on random cycles | sign-off `rtl`, @@RTLRUN@@ | @@RTLCOMMIT@@ |
-| Clock-domain crossings | all listed | @@CROSS@@ | sign-off `crossings`, @@RTLRUN@@ | @@RTLCOMMIT@@ |
+| Registers against the RTL | pass | every register paired; 415 of 27,769 compare points rest on random cycles | `signoff run --only rtl,crossings` on the second pass | c2b593a |
+| Clock-domain crossings | all listed | 12 of 12 items | `signoff run --only rtl,crossings` on the second pass | c2b593a |
 | Own checks | pass | 5 of 5 | `make own-checks`, second pass | 99e3aee |
 | Scan shift through every chain of the final netlist | pass | 8 chains, 7,909 flops, 5,982 shift cycles | `make check-scan-shift`, second pass | 99e3aee |
 | Four-state reset simulation | no unknown control output | 1,654 samples known, 0 unknown | `make check-x-reset`, second pass | 99e3aee |
@@ -98,6 +98,11 @@ Open:
 - Metal2 and Metal3 fill stands 0.42 um from the signal wires over much of
   their length. Sign-off extracts timing from the database, before fill, so
   the fill's coupling is not in any timing figure here.
+- The `rtl` check proves every register but what 32 aux-queue bits feed,
+  which synthesis replaced with their constant value (listed under
+  `[[retimed]]` in `signoff/xtc.toml`). Those 415 compare points rest on
+  random cycles, and five of them (`u_engine.u_aux.g_queue[1].ahead_1_` and
+  four more) never changed in those cycles.
 - Mutant survivors that no run catches yet are listed in the sign-off
   report (`build/signoff/NAME/mutants/mutants.csv`); both bars pass.
 - Every miss stands with its figure in `signoff/pending`.
