@@ -83,11 +83,14 @@ Open:
 - Routing: 612 router violations, 521 of them Metal4 shorts with the SRAM
   supply pins where wires cross a macro row. No Metal4 column over a macro is
   free for its full height. Blocking Metal4 there outright overflowed 1,267
-  gcells, mostly clock nets, which the tree builder draws across the rows.
+  gcells, among them 208 on clock nets, which the tree builder draws across
+  the rows.
   The 2 LVS shorts and all 37 DRC faults come from these router violations.
 - 97 antenna nets after routing.
 - Clock slew of 368 ps at the typical corner on the ring node's tree (limit
-  150), and a few slew and capacitance pins over the kit's limits.
+  150), where one leaf buffer drives 0.37 pF of wire to five ring registers
+  placed far apart, and a few slew and capacitance pins over the kit's
+  limits.
 - The weights' tail still drifts slowly (case R1 of the design review), now
   at about 0.2 LSB<sup>2</sup> per pair after an hour of random data
   (specification, section on open items).
