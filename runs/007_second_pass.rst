@@ -92,8 +92,8 @@ the fitted estimates and the first pass's netlist:
    * - blocked outright
      - 1,267, of them 1,194 on gcells of zero capacity over the macro columns
      - -5.78
-     - 208 of the overflowed gcells carry clock nets, which the tree builder
-       draws straight across the rows; dropped
+     - clock nets appear 208 times among the nets of the overflowed gcells,
+       because the tree builder draws them straight across the rows; dropped
    * - region adjustment of 0.8
      - 1,166
      - -5.82

@@ -83,8 +83,8 @@ Open:
 - Routing: 612 router violations, 521 of them Metal4 shorts with the SRAM
   supply pins where wires cross a macro row. No Metal4 column over a macro is
   free for its full height. Blocking Metal4 there outright overflowed 1,267
-  gcells, among them 208 on clock nets, which the tree builder draws across
-  the rows.
+  gcells, and clock nets, which the tree builder draws straight across the
+  rows, appear 208 times among their nets.
   The 2 LVS shorts and all 37 DRC faults come from these router violations.
 - 97 antenna nets after routing.
 - Clock slew of 368 ps at the typical corner on the ring node's tree (limit
