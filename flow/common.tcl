@@ -26,8 +26,8 @@ proc read_physical_views {} {
 # SPEF against routed length per layer and net). The technology LEF's area and edge values give about
 # half of it, and every repair before routing then worked on half the load. Sign-off scales the
 # extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and so do we. Resistance
-# is the LEF's, vias included. Signal wires take the mean of Metal2 to Metal5, which is within 1% of the routed mix,
-# and clock wires that of Metal4 and Metal5. Units are kohm/um and pF/um.
+# is the LEF's, vias included. Signal wires take the mean of Metal2 to Metal5, which is within 1% of
+# the routed mix, and clock wires that of Metal4 and Metal5. Units are kohm/um and pF/um.
 proc set_wire_estimates {} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     foreach {layer resistance capacitance} {
@@ -157,6 +157,17 @@ proc antenna_net_count {report_file} {
     error "check_antennas gave no count"
   }
   return $count
+}
+
+# Detailed routing into a violation report, bounded by DETAIL_ROUTE_ITERATIONS where a pass only has to
+# show every class of miss (the default is the router's own limit). Returns the router's count.
+proc route_in_detail {drc_report args} {
+  set options [list -output_drc $drc_report -verbose 1 {*}$args]
+  if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
+    lappend options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  }
+  detailed_route {*}$options
+  return [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 }
 
 proc write_stage_report {stage mode} {

@@ -40,13 +40,7 @@ puts [format "decap: %.0f um2 of %.0f um2 free row area (%.1f%%)" $decap $free $
 
 # routing
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
-set route_options [list -output_drc $build/detail_route_drc.rpt -save_guide_updates -verbose 1]
-# A pass that only has to show every class of miss may bound the router's iterations
-# (DETAIL_ROUTE_ITERATIONS); the default is the router's own limit.
-if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
-  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-}
-detailed_route {*}$route_options
+set violations [route_in_detail $build/detail_route_drc.rpt -save_guide_updates]
 
 # antennas left by the router
 # Decap and filler close every gap before routing, so the diodes that repair_antennas places find no
@@ -57,7 +51,6 @@ global_connect
 
 write_db $build/detail_route.odb
 write_stage_report detail_route func
-set violations [regexp -all -line {^\s*violation type} [exec cat $build/detail_route_drc.rpt]]
 set report [open $build/detail_route.rpt a]
 puts $report [format "decap %.1f%% of the free row area" $decap_share]
 puts $report "router violations $violations"

@@ -80,17 +80,12 @@ puts "ECO: $touched nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_eco.rpt
 
 # routing
-set route_options [list -output_drc $build/eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
-  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-}
-detailed_route {*}$route_options
+set violations [route_in_detail $build/eco_drc.rpt]
 set antenna_nets [antenna_net_count $build/eco_antennas.rpt]
 global_connect
 
 write_db $build/eco.odb
 write_stage_report eco func
-set violations [regexp -all -line {^\s*violation type} [exec cat $build/eco_drc.rpt]]
 set report [open $build/eco.rpt a]
 puts $report "nets rerouted $touched"
 puts $report "router violations $violations"
