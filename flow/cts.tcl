@@ -37,24 +37,22 @@ estimate_parasitics -placement
 # constraints find as the port's first cells, so it keeps its direct connection.
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 6.0]
-foreach port {clk} {
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set entry_net [odb::dbNet_create $block ${port}_entry]
-  $entry_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $entry_net
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${port}_entry_buffer]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $entry_net
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - 4 * $inset)}]
-  set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+set bterm [$block findBTerm clk]
+set port_net [$bterm getNet]
+set entry_net [odb::dbNet_create $block clk_entry]
+$entry_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $entry_net
 }
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_entry_buffer]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $entry_net
+set pin [$bterm getBBox]
+set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - 4 * $inset)}]
+set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
 
 # clock gates beside their trees
 # The placer puts each clock gate among the registers that it drove before the tree. Once the tree is
