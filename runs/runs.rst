@@ -241,3 +241,43 @@ before the clock tree, with no timing read.
      - 612 router, 37 DRC
      - 66,650, 1,168,804
      - ``007_second_pass.rst``
+   * - trial, electrical repair with a 600 um wire-length bound
+     - between 95af863 and 8726e91, uncommitted
+     - detailed placement (stopped)
+     - -20.85 before timing repair
+     - not read
+     - not read
+     - not run
+     - not run
+     - 6,438 buffers added, dropped
+     - ``007_second_pass.rst``
+   * - trial, Metal4 blocked over the macros
+     - between 95af863 and d0db422, uncommitted
+     - global route before repair (stopped)
+     - -5.78
+     - not read
+     - not read
+     - 1,267
+     - not run
+     - not read
+     - ``007_second_pass.rst``
+   * - trial, Metal4 region adjustment over the macros
+     - between 95af863 and d0db422, uncommitted
+     - global route before repair (stopped)
+     - -5.82
+     - not read
+     - not read
+     - 1,166 (Metal4 capacity broken)
+     - not run
+     - not read
+     - ``007_second_pass.rst``
+   * - second pass, ECO stage
+     - f288d3d, then 99e3aee on a copy
+     - ECO detailed route (failed, DRT-1010; then 950,621 violations, stopped)
+     - -0.840 before, -0.253 after repair (extracted)
+     - -16.4 before
+     - +0.030 after repair
+     - -
+     - not run
+     - 47 buffers, 4 hold buffers added
+     - ``007_second_pass.rst``
