@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15. Each row gives the failing
+found L1 to L15, and the fourth pass L16 to L18. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -284,3 +284,33 @@ covers it. Bench runs are named by their ``+test=`` argument.
        measured rather than proved), and one shows only with a faulty macro,
        which ``tb/run_mbist_faults.sh`` plants.
      - Sign-off ``mutants``; ``tb/run_mbist_faults.sh``.
+   * - L16
+     - After the global route's repair, the nets that it changed were routed
+       again incrementally round a full channel B: setup went from -1.32 ns on
+       the resizer's estimates to -3.79 ns (-2.57 before any repair), and the
+       antenna repair's own incremental reroute cost another 0.9 ns.
+     - high
+     - One repair round, then a new global route from scratch; antenna diodes
+       only, then another new route. Setup at the end of the stage -2.909 ns
+       against -3.583 with the incremental reroutes.
+     - ``runs/009_fourth_pass.rst``, runs d and e.
+   * - L17
+     - The detailed router converges slowly on the fenced placement
+       (77,460, 36,975 and 34,631 violations after three iterations at
+       Metal2 and Metal4 derated by 0.3 and 0; 55,116 and 11,232 on the
+       second pass). Its violations gather where the placement is densest:
+       the spine part of channel B beside SA, and the spine's west edge in C1
+       and C2.
+     - high
+     - Open. The placer raises channel B's target density to 0.78 because
+       the bin processor does not fit at 0.60; the next pass has to lower
+       the peaks there (the front end and the aux port at 90 to 116% in the
+       global placement) and spread the entries at the spine's west edge.
+     - ``runs/009_fourth_pass.rst``, probe of run a.
+   * - L18
+     - Two calls of the band-crossing split with the same label in one
+       session gave two buffers the same name; the second one was not made
+       and the stage stopped (``invalid command name "NULL"``).
+     - low
+     - One call per stage and label; the stage has one repair round.
+     - Run e of the fourth pass.

@@ -351,3 +351,43 @@ before the clock tree, with no timing read.
      - not run
      - 539 nets split
      - ``008_third_pass.rst``
+   * - fourth pass trials, derating on the third pass's tree database
+     - 742435a with the trial script, uncommitted
+     - global route, no repair
+     - -2.47 to -2.63
+     - -377.8 to -437.8
+     - not read
+     - 17 (0.25, 0) to 1,893 (0.4, 0.1); 72 at (0.3, 0)
+     - not run
+     - 57,314
+     - ``009_fourth_pass.rst``
+   * - fourth pass, run a: two repair rounds, each with a new route
+     - 742435a with that stage, uncommitted
+     - detailed route probe (2 iterations)
+     - -2.67 (round 1), -4.22 (round 2), -4.988 (after antennas)
+     - -280.3, -383.7, -503.0
+     - +0.004
+     - 263
+     - 83,568 and 45,474 after the router's first two iterations
+     - 59,437 at global route
+     - ``009_fourth_pass.rst``
+   * - fourth pass, run d: one round, jumpers and diodes
+     - 742435a with that stage, uncommitted
+     - detailed route (running at the landing)
+     - -2.67 (round), -3.583 (after antennas)
+     - -280.3, -387.1
+     - +0.033
+     - 159
+     - 77,460, 36,975, 34,631 after the router's first three iterations
+     - 58,806 at global route
+     - ``009_fourth_pass.rst``
+   * - fourth pass, run e: one round, diodes and a new route (the flow)
+     - 742435a with the committed stage in a one-round loop
+     - detailed route (started at the landing)
+     - -2.67 (round), -2.909 (after antennas)
+     - -280.3, -323.5
+     - -0.106
+     - 177
+     - running
+     - 58,987 at global route
+     - ``009_fourth_pass.rst``

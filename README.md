@@ -21,17 +21,28 @@ The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
 electrical (`runs/007_second_pass.rst`, `signoff/pending`). The third pass
 (fe2d470) changed the flow at the cause of each of those classes and reached a
-global route with
-an overflow of 3 (413 on the second pass), but its detailed route did not
-converge in the time available and it has no GDS and no sign-off run yet
-(`runs/008_third_pass.rst`). The hand-off views in `views/` are those of the
-second pass, the best routed database.
+global route with an overflow of 3, but its detailed route did not converge
+(`runs/008_third_pass.rst`). The fourth pass (the scripts of 742435a with a new
+global route stage, now committed) derates Metal2 and Metal4 by 0.3 and 0,
+repairs once and then routes the design again from scratch instead of
+incrementally, which took setup at the end of global routing from -3.635 to
+-2.909 ns; its detailed route falls, but slowly (77,460, 36,975 and
+34,631 violations after three iterations), and was still running at this
+landing, so it has no GDS and no sign-off run either
+(`runs/009_fourth_pass.rst`). The router's violations gather where the
+placement is densest, in the spine part of channel B and at the spine's west
+edge: that placement density is the open cause. The hand-off views in
+`views/` are those of the second pass, the best routed database.
 
 ## Targets and results
 
 Each figure names its run. "Second pass" is the scripts of 99e3aee through
 routing, fill and a full sign-off run; "third pass" is the scripts of fe2d470
-through global routing (`NUM_THREADS=8`).
+through global routing (`NUM_THREADS=8`); "fourth pass" is the third pass's
+clock tree database taken through this commit's global route stage (run e of
+`runs/009_fourth_pass.rst`, scripts of 742435a with that stage,
+`NUM_THREADS=7`) and, for detailed routing, run d (the same stage with
+jumpers and an incremental antenna reroute).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -42,11 +53,11 @@ through global routing (`NUM_THREADS=8`).
 | Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared) | `make place`, third pass | fe2d470 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 53,441 after detailed placement, 58,737 at global route (33,633 gates, 7,909 flops, 1,916 ties) | `flow/cell_breakdown.tcl`, third pass | fe2d470 |
-| Global routing overflow | 0 | 3 | `make global_route`, third pass | fe2d470 |
-| Detailed routing violations | 0 | 87,541 after the first iteration, not converged (stopped) | `make detail_route`, third pass | fe2d470 |
+| Global routing overflow | 0 | 177 (Metal2 and Metal4 derated by 0.3 and 0; 3 on the third pass at 0.2 and 0, where detailed routing did not converge) | `make global_route`, fourth pass | 742435a + stage |
+| Detailed routing violations | 0 | 77,460, 36,975, 34,631 after the first three iterations, still running at this landing (third pass: 87,541 after the first, stopped) | `make detail_route`, fourth pass run d | 742435a + stage |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -1.874 / -1.911 / +15.20 ns | `make cts`, third pass | fe2d470 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.034 / +0.050 / +0.049 ns | `make cts`, third pass | fe2d470 |
-| Setup and hold after the global route's repair, func | met | -3.635 ns (TNS -460), +0.031 ns | `make global_route`, third pass | fe2d470 |
+| Setup and hold after the global route's repair, func | met | -2.909 ns (TNS -323.5), -0.106 ns (third pass -3.635 ns, TNS -460, +0.031) | `make global_route`, fourth pass run e | 742435a + stage |
 | Clock latency by band after balance, slow | | 2.363 to 2.475 ns over seven bands; SRAM clock advance 0.94 to 1.19 ns | `make cts`, third pass | fe2d470 |
 | Scan chains | 8, balanced within one flop | 8 of 988 or 989 (7,909 flops), 48 lock-up latches | `make scan_stitch`, third pass | fe2d470 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
@@ -69,7 +80,7 @@ the repository.
 
 Closed: the specification with its floorplan, clocking and corrected size,
 the interface description, the design review table (L1 to L15 from the second
-pass), the bit-exact model and its tests, the full RTL at size frozen at
+pass, L16 to L18 from the fourth), the bit-exact model and its tests, the full RTL at size frozen at
 92d3ad3 with its outline, the self-checking testbench (bench, coverage and
 mutants pass in `signoff`), constraints for `func`, `mbist` and `shift`, and
 the flow from synthesis to a filled GDS. In this pass the flow gained unit
@@ -79,27 +90,31 @@ gathered at its pins, lock-up latches between the clock trees, shared tie
 cells, read capture registers at the spine end of the banks, antenna repair on
 routed wires, an ECO stage in the chain (its extraction in a session of its
 own), fill kept away from signal wires, and the hand-off views with their own
-checks.
+checks. In the fourth pass the global route stage derates Metal2 and Metal4
+by 0.3 and 0, repairs once and routes again from scratch, and repairs
+antennas with diodes before another new route (L16).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Detailed routing of the third pass does not converge: 87,541 violations
-  after the first iteration with Metal2 and Metal4 derated by 0.2 and 0. The
-  spine beside the TB2 to TB5 rows carries some 760 nets between the halves
-  and the engine's core as well, and with the second pass's derating (0.4,
-  0.1) the global route spilled 1,893 tracks of overflow over the rows.
-  Letting the engine's core spread into the inner parts of C1 and C2 made it
-  worse (4,189 and 10,112), and so did a fence for the aux arbiter, whose own
-  nets are the largest group of crossings (1,169 and 7,116). Next: a derating
-  between the two tried, judged after the router's first iterations, with a
-  lower placement density in the spine (`runs/008_third_pass.rst`).
-- Setup: -3.635 ns after the third pass's global route (bin processor front
-  end, 8.3 ns of gates between two registers); -0.664 ns at the second pass's
-  sign-off. The ECO stage repaired the second pass to -0.253 ns on extracted
-  parasitics.
+- Detailed routing converges too slowly for a pass to finish: on the fourth
+  pass 77,460, 36,975 and 34,631 violations after three iterations of about
+  20 minutes each (the second pass fell to 11,232 at its second). A probe of
+  two iterations on the same derating put them where the placement is
+  densest: the spine part of channel B beside SA (the bin processor's front
+  end and the engine's aux port at 90 to 116% in the global placement, 1,275
+  in one 50 um tile) and the spine's west edge in C1 and C2. The placer raises
+  channel B's target density to 0.78 because the bin processor does not fit at
+  0.60 (L17). Next: lower those peaks and spread the entries at the spine's
+  west edge, judged after the router's first two iterations
+  (`runs/009_fourth_pass.rst`).
+- Setup: -2.909 ns at the end of the fourth pass's global route (bin
+  processor front end, 27 gates between `tag_index` or `mode` and
+  `first_word`; sequencer group counters; butterflies; lanes); -0.664 ns at
+  the second pass's sign-off. The ECO stage repaired the second pass to
+  -0.253 ns on extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
-  third-pass GDS exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
+  GDS of a later pass exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
   antenna nets, 612 router violations. The fixes for shift hold (lock-up
   latches, +0.049 ns after the tree), the ring clock and the antennas are in
   the flow but unproven at sign-off.
