@@ -224,6 +224,25 @@ bounding box, and for channel B it raised the target density from 0.60 to
 0.78 (``GPL-0302``), so the bin processor fills its channel at about 70% and
 spills into the spine part beside SA.
 
+The committed stage (7830f1f, no loop) was run again on the same clock tree
+database and gave run e's figures exactly: -2.909 ns, TNS -323.520, hold
+-0.106, 58,987 cells.
+
+One placement trial
+-------------------
+
+Without the fence of channel B (the scripts of 7830f1f with that region left
+out, uncommitted), the placer needed a target density of 0.67 for the region
+that the bin processor then shared with the spine, instead of 0.78 for channel
+B alone. The hot spot beside SA went (channel B at 40 to 70% in 50 um tiles
+after detailed placement), but the spine's own units were pushed down, and the
+spine beside C1, C2 and the south band rose to 85 to 107%. The global route on
+its clock tree database overflowed 4,336 tracks (Metal2 1,125, Metal4 2,925)
+against 72, with setup at -3.748 ns before repair; the run was stopped there.
+The centre of the floor is short of room for the engine's core and the bin
+processor together, while the column parts of C1 and C2 away from the spine
+and the east half of the south band stay nearly empty.
+
 Not run on this pass: the antenna rounds, the ECO and the finishing stages,
 the GDS, the hand-off views and sign-off. The last full sign-off run is still
 the second pass's (``007_second_pass.rst``), and ``signoff/pending`` holds its
@@ -234,6 +253,9 @@ Next
 
 The router has to start from a placement without the peaks: the bin
 processor's front end and the engine's aux port beside SA, and the entries at
-the spine's west edge, where the band buffers of the west column stand. Each
-change is judged after the router's first two iterations (about 40 minutes
-at seven threads), against run d's 77,460 and 36,975.
+the spine's west edge, where the band buffers of the west column stand.
+Room has to come from the empty parts of the floor, by moving there the units
+that do not talk to the engine's core (the pass-through registers, MBIST, the
+subtractor's far side), not by loosening a fence, which only moves the peak.
+Each change is judged after the router's first two iterations (about 40
+minutes at seven threads), against run d's 77,460 and 36,975.

@@ -382,12 +382,22 @@ before the clock tree, with no timing read.
      - 58,806 at global route
      - ``009_fourth_pass.rst``
    * - fourth pass, run e: one round, diodes and a new route (the flow)
-     - 742435a with the committed stage in a one-round loop
-     - detailed route (started at the landing)
+     - 742435a with the committed stage in a one-round loop; 7830f1f gave the same figures
+     - detailed route (running at the landing)
      - -2.67 (round), -2.909 (after antennas)
      - -280.3, -323.5
      - -0.106
      - 177
      - running
      - 58,987 at global route
+     - ``009_fourth_pass.rst``
+   * - fourth pass trial, no fence for channel B
+     - 7830f1f with that region left out, uncommitted
+     - global route before repair (stopped)
+     - -2.070 (detailed placement), -1.606 (tree, mbist), -3.748 (global route)
+     - -247.5, -92.5, -420.8
+     - +0.050 (tree, mbist)
+     - 4,336
+     - not run
+     - 53,420 after detailed placement
      - ``009_fourth_pass.rst``
