@@ -47,7 +47,7 @@ jumpers and an incremental antenna reroute).
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
-| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | bffbdd9 |
+| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 7830f1f |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` | afd000c |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` | afd000c |
 | Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared) | `make place`, third pass | fe2d470 |
@@ -104,9 +104,10 @@ Open, each with its figure in `signoff/pending` or above:
   end and the engine's aux port at 90 to 116% in the global placement, 1,275
   in one 50 um tile) and the spine's west edge in C1 and C2. The placer raises
   channel B's target density to 0.78 because the bin processor does not fit at
-  0.60 (L17). Next: lower those peaks and spread the entries at the spine's
-  west edge, judged after the router's first two iterations
-  (`runs/009_fourth_pass.rst`).
+  0.60 (L17). Without that fence the peak only moved into the spine below
+  (overflow 4,336). Next: make room in the centre by moving the units that do
+  not talk to the engine's core into the empty column parts, judged after the
+  router's first two iterations (`runs/009_fourth_pass.rst`).
 - Setup: -2.909 ns at the end of the fourth pass's global route (bin
   processor front end, 27 gates between `tag_index` or `mode` and
   `first_word`; sequencer group counters; butterflies; lanes); -0.664 ns at
