@@ -28,9 +28,7 @@ split_band_crossings route
 detailed_placement
 estimate_parasitics -placement
 
-utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt -verbose
-set route_log [utl::teeStringEnd]
 
 # congestion picture
 # The heat maps get the design from the GUI, which a batch session starts only in gui::show (GUI-0072
@@ -69,6 +67,7 @@ report_checks -path_delay min -corner fast -format end -group_path_count 5
 # antennas
 # Repaired here, while the rows still have room for the diodes: decap and filler close every gap
 # before detailed routing. The margin covers the wires that the detailed router lengthens around pins.
+# Its reroute must accept the overflow that the global route ended with (GRT-0232 otherwise).
 # The diode is on the flow's dont_use list so that the resizer never picks it, and is freed here.
 # Diodes only, and the design is routed again from scratch after them: with jumpers and the repair's
 # own incremental reroute setup went from -2.67 to -3.58 ns on the fourth pass (81 jumpers, 306
