@@ -373,7 +373,7 @@ before the clock tree, with no timing read.
      - ``009_fourth_pass.rst``
    * - fourth pass, run d: one round, jumpers and diodes
      - 742435a with that stage, uncommitted
-     - detailed route (running at the landing)
+     - detailed route (stopped at the landing in its fourth iteration)
      - -2.67 (round), -3.583 (after antennas)
      - -280.3, -387.1
      - +0.033
@@ -383,12 +383,12 @@ before the clock tree, with no timing read.
      - ``009_fourth_pass.rst``
    * - fourth pass, run e: one round, diodes and a new route (the flow)
      - 742435a with the committed stage in a one-round loop; 7830f1f gave the same figures
-     - detailed route (running at the landing)
+     - detailed route (stopped at the landing in its first iteration)
      - -2.67 (round), -2.909 (after antennas)
      - -280.3, -323.5
      - -0.106
      - 177
-     - running
+     - 41,055 at 80% of the router's first iteration
      - 58,987 at global route
      - ``009_fourth_pass.rst``
    * - fourth pass trial, no fence for channel B

@@ -27,8 +27,8 @@ global route stage, now committed) derates Metal2 and Metal4 by 0.3 and 0,
 repairs once and then routes the design again from scratch instead of
 incrementally, which took setup at the end of global routing from -3.635 to
 -2.909 ns; its detailed route falls, but slowly (77,460, 36,975 and
-34,631 violations after three iterations), and was still running at this
-landing, so it has no GDS and no sign-off run either
+34,631 violations after three iterations), and was stopped at this
+landing in its fourth iteration, so it has no GDS and no sign-off run either
 (`runs/009_fourth_pass.rst`). The router's violations gather where the
 placement is densest, in the spine part of channel B and at the spine's west
 edge: that placement density is the open cause. The hand-off views in
@@ -41,7 +41,7 @@ routing, fill and a full sign-off run; "third pass" is the scripts of fe2d470
 through global routing (`NUM_THREADS=8`); "fourth pass" is the third pass's
 clock tree database taken through this commit's global route stage (run e of
 `runs/009_fourth_pass.rst`, scripts of 742435a with that stage,
-`NUM_THREADS=7`) and, for detailed routing, run d (the same stage with
+`NUM_THREADS=7`, whose figures 7830f1f gave again exactly) and, for detailed routing, run d (the same stage with
 jumpers and an incremental antenna reroute).
 
 | Target | Limit | Measured | Run | Commit |
@@ -53,11 +53,11 @@ jumpers and an incremental antenna reroute).
 | Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared) | `make place`, third pass | fe2d470 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 53,441 after detailed placement, 58,737 at global route (33,633 gates, 7,909 flops, 1,916 ties) | `flow/cell_breakdown.tcl`, third pass | fe2d470 |
-| Global routing overflow | 0 | 177 (Metal2 and Metal4 derated by 0.3 and 0; 3 on the third pass at 0.2 and 0, where detailed routing did not converge) | `make global_route`, fourth pass | 742435a + stage |
-| Detailed routing violations | 0 | 77,460, 36,975, 34,631 after the first three iterations, still running at this landing (third pass: 87,541 after the first, stopped) | `make detail_route`, fourth pass run d | 742435a + stage |
+| Global routing overflow | 0 | 177 (Metal2 and Metal4 derated by 0.3 and 0; 3 on the third pass at 0.2 and 0, where detailed routing did not converge) | `make global_route`, fourth pass run e | 7830f1f |
+| Detailed routing violations | 0 | 77,460, 36,975, 34,631 after the first three iterations, stopped at this landing in the fourth (third pass: 87,541 after the first, stopped) | `make detail_route`, fourth pass run d | 742435a + stage |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -1.874 / -1.911 / +15.20 ns | `make cts`, third pass | fe2d470 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.034 / +0.050 / +0.049 ns | `make cts`, third pass | fe2d470 |
-| Setup and hold after the global route's repair, func | met | -2.909 ns (TNS -323.5), -0.106 ns (third pass -3.635 ns, TNS -460, +0.031) | `make global_route`, fourth pass run e | 742435a + stage |
+| Setup and hold after the global route's repair, func | met | -2.909 ns (TNS -323.5), -0.106 ns (third pass -3.635 ns, TNS -460, +0.031) | `make global_route`, fourth pass run e | 7830f1f |
 | Clock latency by band after balance, slow | | 2.363 to 2.475 ns over seven bands; SRAM clock advance 0.94 to 1.19 ns | `make cts`, third pass | fe2d470 |
 | Scan chains | 8, balanced within one flop | 8 of 988 or 989 (7,909 flops), 48 lock-up latches | `make scan_stitch`, third pass | fe2d470 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
