@@ -30,8 +30,10 @@ $(BUILD)/cts.odb: flow/cts.tcl flow/mode_hold.tcl $(COMMON) $(BUILD)/detail_plac
 	$(call run_mode_hold,shift,cts_func,cts_shift)
 	$(call run_mode_hold,mbist,cts_shift,cts)
 
-$(BUILD)/global_route.odb: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb $(SDC)
+# The setup repair's rebuffer chains come out in a second session, before its first route.
+$(BUILD)/global_route.odb: flow/global_route.tcl flow/reroute.tcl $(COMMON) $(BUILD)/cts.odb $(SDC)
 	$(call run_stage,global_route)
+	$(call run_stage,reroute)
 
 $(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
 	$(call run_stage,detail_route)

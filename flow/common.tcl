@@ -382,6 +382,58 @@ proc split_band_crossings {label {with_clocks 0}} {
   return $count
 }
 
+# global routing layer adjustments
+# Every net between the north half (channel B, C1) and the south half (C2, the south band) passes the
+# spine beside the TB2 to TB5 rows, some 760 nets over 506 um, and the crossbar sits there too. Only
+# Metal2 and Metal4 run vertically there. On the third pass's clock tree database the overflow was
+# 1,893 with Metal2 and Metal4 derated by 0.4 and 0.1, 391 with 0.3 and 0.05, 72 with 0.3 and 0, 17
+# with 0.25 and 0, and 3 with 0.2 and 0; at 0.2 the detailed router could not converge (87,541
+# violations after its first iteration, mostly Metal2 shorts in the dense channels). Metal4 carries no
+# pin access, so it is given in full; Metal2 keeps 0.3 for the router's access to the cells' pins.
+# Region adjustments would have let the spine alone take more: in this build they corrupt the
+# capacity of gcells that touch a macro (resources of -575% reported), so they are not used.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment Metal1 0.5
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# chains of rebuffer cells
+# Setup repair can string dozens of single buffers on a side branch, and after legalization those
+# chains are the worst paths. We strip every chain of three or more and repair again without new
+# buffers.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set upstream 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set upstream 1
+      }
+    }
+    set downstream 0
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getITerms]] == 2} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set downstream 1
+        }
+      }
+    }
+    if {$upstream && $downstream} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "rebuffer chains: [llength $chained] inner buffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
 proc write_stage_report {stage mode} {
   global build
   set block [ord::get_db_block]

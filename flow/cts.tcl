@@ -405,40 +405,6 @@ report_clock_skew
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# chains of rebuffer cells
-# Setup repair can string dozens of single buffers on a side branch, and after legalization those
-# chains are the worst paths. We strip every chain of three or more and repair again without new
-# buffers.
-proc remove_rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
-    set upstream 0
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-        set upstream 1
-      }
-    }
-    set downstream 0
-    set output [[$inst findITerm X] getNet]
-    if {[llength [$output getITerms]] == 2} {
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-          set downstream 1
-        }
-      }
-    }
-    if {$upstream && $downstream} {
-      lappend chained [$inst getName]
-    }
-  }
-  puts "rebuffer chains: [llength $chained] inner buffers removed"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-  }
-}
-
 # repair at both corners
 remove_rebuffer_chains
 repair_design {*}$design_repair_options

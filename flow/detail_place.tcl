@@ -98,6 +98,9 @@ estimate_parasitics -placement
 
 # setup at the slow corner; hold waits for the clock tree
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 60
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -max_utilization 60
 split_band_crossings place
 
 detailed_placement

@@ -39,7 +39,9 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 repair_design {*}$design_repair_options
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
+# Setup repair here only sizes, swaps and clones: new buffers can come as chains (see the global
+# route's repair), and remove_buffers stops in the global router once it holds routes.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_utilization 75
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 -max_utilization 75
 detailed_placement
 check_placement -verbose
