@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15, and the fourth pass L16 to L18. Each row gives the failing
+found L1 to L15, the fourth pass L16 to L18 and the fifth L19 to L21. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -314,3 +314,45 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - low
      - One call per stage and label; the stage has one repair round.
      - Run e of the fourth pass.
+   * - L19
+     - The bin processor's front end missed the slow-corner period by 2.9 ns
+       at the fourth pass's global route: from ``tag_index`` through the
+       operand select and the four rounding adds of each separator to
+       ``first_word`` and ``second_word``. Synthesis built the 18-bit adds
+       with their constant as carry chains (16 stages of about 0.3 ns).
+     - high
+     - RTL change with this report as its reason: the separator's adds run
+       on the Kogge-Stone adder that the lanes and butterflies use, the
+       rounding half as the carry of an extra low bit, and the constant of
+       each difference folded in by one carry-save level. A miter of the old
+       and new separator proves them equal (Yosys ``sat``, and it fails with
+       a changed constant). No cycle changes.
+     - ``runs/010_fifth_pass.rst``; bench, equivalence and mutants in
+       sign-off.
+   * - L20
+     - The placement stage's setup repair left 43 chains of four or more
+       single buffers in series (988 buffers, the longest 51) on the fifth
+       pass, and the global route's repair 16 more on the fourth (259
+       buffers). A chain of 51 made a lane multiplier path 6.5 ns long. Only
+       the clock tree stage removed them.
+     - high
+     - Every stage that repairs setup strips the inner buffers of each chain
+       after the repair and repairs again without new buffers. On the
+       placement database this took setup from -2.05 to -0.21 ns before the
+       band split.
+     - ``runs/010_fifth_pass.rst``.
+   * - L21
+     - The placer takes a fence of two boxes by its bounding box, so each
+       band's fence spanned the band's full width, spine included, and the
+       spine units, which had no fence, gathered in the spine part of
+       channel B beside the bin processor (80% at global route, a third of
+       the router's violations on the fourth pass). Channel B itself was
+       78% full while C1 and C2 were under half full.
+     - high
+     - The spine units get a fence of their own below channel B, and
+       channel B grows from 370 to 448 um at the cost of C1, C2 and the
+       south band. A first version of that fence reached 250 um into the
+       column parts, and the global route then overflowed on 8,569 tracks,
+       most of them over TB1 and SE, where nets from spine units placed in
+       the column parts ran north over the macros.
+     - ``runs/010_fifth_pass.rst``.

@@ -645,15 +645,15 @@ Band                Macros        Height  Logic
 ==================  ============  ======  =====================================================
 north band          none          40      read-sample input registers, clk entry
 row 1, R0           WB0, WB1      119
-channel B                         370     bin processor, weight update at the WB pin edges, ring node (east)
+channel B                         448     bin processor, weight update at the WB pin edges, ring node (east)
 row 2, MX           SA, SE        119
 row 3, R0           TB0, TB1      64
-channel C1                        236     bank registers of TB0..TB3, butterfly 0, framer, wr_* pins (west)
+channel C1                        207     bank registers of TB0..TB3, butterfly 0, framer, wr_* pins (west)
 row 4, MX           TB2, TB3      64
 row 5, R0           TB4, TB5      64
-channel C2                        236     bank registers of TB4..TB7, butterfly 1
+channel C2                        207     bank registers of TB4..TB7, butterfly 1
 row 6, MX           TB6, TB7      64
-south band          none          100     subtractor, output registers, DL pin registers
+south band          none          80      subtractor, output registers, DL pin registers
 row 7, MX           DL (west)     119     (beside DL: subtractor)
 ==================  ============  ======  =====================================================
 
@@ -661,7 +661,12 @@ Band heights are nominal; each row is snapped down to the standard-cell row
 grid, which moves a band by up to 3.78 um. The south band was 60 um until
 the third pass, which left five rows between the delay line and TB6. The
 delay line's 61 pin registers did not fit there beside the subtractor, and
-some were placed above TB6 in channel C2. Rows 2 and 3, and rows 4 and 5,
+some were placed above TB6 in channel C2. Channel B was 370 um and C1 and C2
+236 um each until the fourth pass. The bin processor then filled channel B to
+78% at global routing while the channels C1 and C2 were under half full, and
+the router's violations gathered in channel B, so the fifth pass gives it
+448 um (the bin processor alone fills 64% of the band during global
+placement, cell padding included). Rows 2 and 3, and rows 4 and 5,
 stand back to back. The butterflies, crossbar and sequencer sit in the spine
 between C1 and C2. The ring node and test ports sit at the east end of channel
 B. The pass-through registers sit in the spine near mid-height so that each
@@ -679,8 +684,12 @@ the second pass). Four rules keep the floor routable:
   placement each band's two column parts form a fence for its units (channel B:
   bin processor and ring node; C1: framer, TB0 to TB3 ports, butterfly 0; C2:
   TB4 to TB7 ports, butterfly 1; south band: subtractor; north band: the read
-  sample skid buffer), and the spine holds the engine's crossbar, control and
-  twiddles, the sequencer, MBIST and the pass-through bus. Synthesis names only
+  sample skid buffer). The placer takes a fence of two boxes by its bounding
+  box, so in effect each fence spans its band's full width, spine included.
+  The spine units (the engine's crossbar, control and twiddles, the
+  sequencer, MBIST and the pass-through bus) have a fence of their own, the
+  spine from the south edge up to channel B, so that they stay out of
+  channel B. Synthesis names only
   registers and wrapper cells, so every other cell joins the unit of most of
   its neighbours on nets of up to 12 pins. The fences end with global
   placement, so that the buffers of later repairs can go anywhere.

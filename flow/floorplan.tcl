@@ -130,17 +130,19 @@ set delay_line [find_macro *u_subtractor?u_dl?u_mem]
 # line the delay line's 61 pin registers and the subtractor, so both stay narrow and the height goes
 # to channel B (bin processor, about half the logic) and channels C1 and C2 (engine and framer). At
 # 60 um the south band left five rows between the delay line and TB6, and some of the delay line's
-# registers were placed above TB6 in C2 on a trial of this flow.
+# registers were placed above TB6 in C2 on a trial of this flow. At 80 um it keeps 12 rows. Channel B
+# was 44% of the open height until the fourth pass, and the bin processor filled it to 78% at global
+# route while C1 and C2 stayed under half full, so it now takes 52%.
 set macro_stack 0.0
 foreach row $macro_rows {
   set macro_stack [expr {$macro_stack + [macro_height [find_macro [lindex $row 0]]]}]
 }
 set macro_stack [expr {$macro_stack + [macro_height $delay_line]}]
 set north_band 40.0
-set south_band 100.0
+set south_band 80.0
 set open [expr {$core_height - $macro_stack - $north_band - $south_band}]
-set channel_b [expr {0.44 * $open}]
-set channel_c [expr {0.28 * $open}]
+set channel_b [expr {0.52 * $open}]
+set channel_c [expr {0.24 * $open}]
 puts [format "bands: north %.1f, B %.1f, C1 and C2 %.1f, above DL %.1f um" $north_band $channel_b $channel_c $south_band]
 if {$channel_c < 150.0} {
   puts "WARNING: channels C1 and C2 are [format %.1f $channel_c] um, under the planned 150 um"

@@ -204,10 +204,23 @@ dict for {band span} $band_spans {
   odb::dbBox_create $region $spine_right $bottom [$core xMax] $top
   dict set groups $band [odb::dbGroup_create $region $band]
 }
+
+# spine units
+# The placer takes a fence of two boxes by its bounding box, so each band's fence spans the spine
+# too. Left free, the sequencer, the engine's control and twiddles and the third read port's queue
+# gathered in the spine part of channel B beside the bin processor's lanes and front end, the
+# densest part of the fourth pass (80% at global route, a third of the router's violations). So the
+# spine units get a fence of their own, the spine below channel B. A trial that let it reach 250 um
+# into the column parts overflowed on 8,569 tracks at global route, mostly over TB1 and SE.
+set region [odb::dbRegion_create $block spine]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $spine_left [$core yMin] $spine_right [lindex [dict get $band_spans channel_b] 0]
+dict set groups spine [odb::dbGroup_create $region spine]
+
 set counts [dict create]
 dict for {inst band} $unit_of {
   dict incr counts $band
-  if {$band ne "spine" && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
     [dict get $groups $band] addInst $inst
   }
 }
@@ -216,8 +229,10 @@ puts "units in their bands: $counts"
 # The macros fill over half of the core, so a moderate density spreads the cells through the
 # channels and the spine instead of packing them against the pin edges. The buffers of the
 # timing-driven passes are dropped again, so that this checkpoint holds the scanned netlist alone
-# and its utilization is the planned one. Electrical repair follows in detailed placement.
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1 \
+# and its utilization is the planned one. Electrical repair follows in detailed placement. The
+# repairs and the clock tree add about 12 points of density where the logic is busiest, so at 0.60
+# the spine parts of C1 and C2 ended at 84% and 80% on the fourth pass.
+global_placement -timing_driven -routability_driven -density 0.52 -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
 global_connect
 
