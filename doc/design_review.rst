@@ -302,11 +302,12 @@ covers it. Bench runs are named by their ``+test=`` argument.
        the spine part of channel B beside SA, and the spine's west edge in C1
        and C2.
      - high
-     - Open. The placer raises channel B's target density to 0.78 because
-       the bin processor does not fit at 0.60; the next pass has to lower
-       the peaks there (the front end and the aux port at 90 to 116% in the
-       global placement) and spread the entries at the spine's west edge.
-     - ``runs/009_fourth_pass.rst``, probe of run a.
+     - Channel B grows and the spine units get a fence of their own (L21),
+       at a placement density of 0.52. On the fifth pass the router falls
+       steadily: 59,641 violations after its first iteration, 958 after its
+       tenth. Open until a router run finishes clean.
+     - ``runs/009_fourth_pass.rst``, probe of run a;
+       ``runs/010_fifth_pass.rst``.
    * - L18
      - Two calls of the band-crossing split with the same label in one
        session gave two buffers the same name; the second one was not made

@@ -401,3 +401,43 @@ before the clock tree, with no timing read.
      - not run
      - 53,420 after detailed placement
      - ``009_fourth_pass.rst``
+   * - fourth pass, run e routed again as a baseline
+     - 7830f1f (``detail_route.tcl`` unchanged since), 7 threads
+     - detailed route (stopped in its second iteration)
+     - -2.909 (global route)
+     - -323.5
+     - -0.106
+     - 177
+     - 72,759 after the router's first iteration
+     - 58,987 at global route
+     - ``010_fifth_pass.rst``
+   * - fifth pass trial, spine fence reaching 250 um into the columns
+     - 2966a17 with the trial fence, uncommitted
+     - first global route (stopped)
+     - -1.061 (tree)
+     - -42.4 (tree)
+     - +0.027 (tree)
+     - 8,569
+     - not run
+     - 58,145 after the tree
+     - ``010_fifth_pass.rst``
+   * - fifth pass trial, spine fence reaching 100 um
+     - the same with 100 um, uncommitted
+     - first global route (stopped)
+     - -0.711 (tree)
+     - -4.8 (tree)
+     - +0.032 (tree)
+     - 2,872
+     - not run
+     - 57,897 after the tree
+     - ``010_fifth_pass.rst``
+   * - fifth pass
+     - 2966a17 (placement and floorplan scripts as run differ in comments and a zero fence offset)
+     - detailed route (stopped at the landing in its eleventh iteration)
+     - -0.689 (tree), -1.467 (global route)
+     - -16.7, -85.7
+     - +0.040 (tree), -0.057 (global route)
+     - 12 (7 at the first route)
+     - 59,641 after the router's first iteration, 958 after its tenth
+     - 52,776, 967,275 after detailed placement; 58,937, 1,105,195 at global route
+     - ``010_fifth_pass.rst``

@@ -8,58 +8,56 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Third pass: the two macro columns with the cells coloured by unit, the engine's core in the spine between C1 and C2](runs/xtc_layout.png)
+![Fifth pass: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine](runs/xtc_layout.png)
 
-The picture is the third pass at global routing (`flow/render_layout.py` on a
-DEF of its `global_route.odb`, fe2d470): macros outlined and named, standard
-cells coloured by unit
-(cells without a unit in their name take the unit of most of their
-neighbours), no routing or fill. The global route's congestion map of the same
-run is `runs/congestion.png`.
+The picture is the fifth pass at global routing (`flow/render_layout.py` on a
+DEF of its `global_route.odb`, scripts of 2966a17): macros outlined and named,
+standard cells coloured by unit (cells without a unit in their name take the
+unit of most of their neighbours), no routing or fill. The congestion map of
+the same run's first global route is `runs/congestion.png`.
 
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
-electrical (`runs/007_second_pass.rst`, `signoff/pending`). The third pass
-(fe2d470) changed the flow at the cause of each of those classes and reached a
-global route with an overflow of 3, but its detailed route did not converge
-(`runs/008_third_pass.rst`). The fourth pass (the scripts of 742435a with a new
-global route stage, now committed) derates Metal2 and Metal4 by 0.3 and 0,
-repairs once and then routes the design again from scratch instead of
-incrementally, which took setup at the end of global routing from -3.635 to
--2.909 ns; its detailed route falls, but slowly (77,460, 36,975 and
-34,631 violations after three iterations), and was stopped at this
-landing in its fourth iteration, so it has no GDS and no sign-off run either
-(`runs/009_fourth_pass.rst`). The router's violations gather where the
-placement is densest, in the spine part of channel B and at the spine's west
-edge: that placement density is the open cause. The hand-off views in
-`views/` are those of the second pass, the best routed database.
+electrical (`runs/007_second_pass.rst`, `signoff/pending`). The third and
+fourth passes reached global routes whose detailed routes did not converge
+(`runs/008_third_pass.rst`, `runs/009_fourth_pass.rst`). The fifth pass
+(2966a17, `runs/010_fifth_pass.rst`) gives channel B 448 um instead of 370,
+fences the spine units below it, places at a density of 0.52, strips the
+setup repair's chains of single buffers after every repair and runs the bin
+processor's separators on prefix adders. Its global route ends with an
+overflow of 12 and setup at -1.467 ns (-2.909 on the fourth pass), and its
+detailed route converges where the fourth pass's did not: 59,641, 20,050,
+19,376, 4,983, 2,804, 2,130, 1,662, 1,490, 1,061 and 958 violations after
+iterations 0 to 9. The router was still running at this landing, so this
+pass has no GDS and no sign-off run yet. The hand-off views in `views/` are
+those of the second pass, the best routed database so far.
 
 ## Targets and results
 
 Each figure names its run. "Second pass" is the scripts of 99e3aee through
 routing, fill and a full sign-off run; "third pass" is the scripts of fe2d470
-through global routing (`NUM_THREADS=8`); "fourth pass" is the third pass's
-clock tree database taken through this commit's global route stage (run e of
-`runs/009_fourth_pass.rst`, scripts of 742435a with that stage,
-`NUM_THREADS=7`, whose figures 7830f1f gave again exactly) and, for detailed routing, run d (the same stage with
-jumpers and an incremental antenna reroute).
+through global routing (`NUM_THREADS=8`); "fifth pass" is the scripts of
+2966a17 from synthesis through global routing and into detailed routing
+(`NUM_THREADS=7` to the clock tree, 14 after; the committed placement and
+floorplan scripts differ from those run only in comments and a fence offset
+of zero that was written out).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
-| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 7830f1f |
-| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` | afd000c |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` | afd000c |
-| Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared) | `make place`, third pass | fe2d470 |
+| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 2966a17 |
+| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 2966a17 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` in CI | 2966a17 |
+| Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared on the third pass) | `make place`, fifth pass | 2966a17 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 53,441 after detailed placement, 58,737 at global route (33,633 gates, 7,909 flops, 1,916 ties) | `flow/cell_breakdown.tcl`, third pass | fe2d470 |
-| Global routing overflow | 0 | 177 (Metal2 and Metal4 derated by 0.3 and 0; 3 on the third pass at 0.2 and 0, where detailed routing did not converge) | `make global_route`, fourth pass run e | 7830f1f |
-| Detailed routing violations | 0 | 77,460, 36,975, 34,631 after the first three iterations, stopped at this landing in the fourth (third pass: 87,541 after the first, stopped) | `make detail_route`, fourth pass run d | 742435a + stage |
-| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -1.874 / -1.911 / +15.20 ns | `make cts`, third pass | fe2d470 |
-| Hold after the clock tree, func / mbist / shift (fast) | met | +0.034 / +0.050 / +0.049 ns | `make cts`, third pass | fe2d470 |
-| Setup and hold after the global route's repair, func | met | -2.909 ns (TNS -323.5), -0.106 ns (third pass -3.635 ns, TNS -460, +0.031) | `make global_route`, fourth pass run e | 7830f1f |
-| Clock latency by band after balance, slow | | 2.363 to 2.475 ns over seven bands; SRAM clock advance 0.94 to 1.19 ns | `make cts`, third pass | fe2d470 |
-| Scan chains | 8, balanced within one flop | 8 of 988 or 989 (7,909 flops), 48 lock-up latches | `make scan_stitch`, third pass | fe2d470 |
+| Cells as placed | about 31,000 (corrected in the specification) | 52,776 after detailed placement, 58,937 at global route (54.17% and 58.33% utilization) | `make global_route`, fifth pass | 2966a17 |
+| Global routing overflow | 0 | 12 at the end of the stage, 7 at its first route (fourth pass 177) | `make global_route`, fifth pass | 2966a17 |
+| Detailed routing violations | 0 | 59,641 after the first iteration, 958 after the tenth, still falling when stopped at this landing (fourth pass 34,631 after the third) | `make detail_route`, fifth pass | 2966a17 |
+| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.689 / -0.737 / +15.850 ns (third pass -1.874 / -1.911 / +15.20) | `make cts`, fifth pass | 2966a17 |
+| Hold after the clock tree, func / mbist / shift (fast) | met | +0.040 / +0.051 / +0.050 ns | `make cts`, fifth pass | 2966a17 |
+| Setup and hold after the global route's repair, func | met | -1.467 ns (TNS -85.7), -0.057 ns (fourth pass -2.909 ns, TNS -323.5, -0.106) | `make global_route`, fifth pass | 2966a17 |
+| SRAM clock advance, slow | about 0.9 ns | 0.67 to 1.02 ns over the 13 macros | `make cts`, fifth pass | 2966a17 |
+| Scan chains | 8, balanced within one flop | 8 of 988 or 989 (7,909 flops), 18 lock-up latches (48 on the third pass) | `make scan_stitch`, fifth pass | 2966a17 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
 | Setup, slow corner, func / mbist / shift | met | -0.664 / -0.664 / +14.65 ns | sign-off `slack`, second pass | 99e3aee |
 | Hold, func and mbist / shift, slow, typical, fast | met | +0.093, +0.044, +0.008 / -0.602, -0.558, -0.476 ns | sign-off `slack`, second pass | 99e3aee |
@@ -80,45 +78,45 @@ the repository.
 
 Closed: the specification with its floorplan, clocking and corrected size,
 the interface description, the design review table (L1 to L15 from the second
-pass, L16 to L18 from the fourth), the bit-exact model and its tests, the full RTL at size frozen at
-92d3ad3 with its outline, the self-checking testbench (bench, coverage and
-mutants pass in `signoff`), constraints for `func`, `mbist` and `shift`, and
-the flow from synthesis to a filled GDS. In this pass the flow gained unit
-fences by band, band buffers for nets that still cross a macro row, a clock
-tree built band by band with entry buffers on both clocks, the ring node
-gathered at its pins, lock-up latches between the clock trees, shared tie
-cells, read capture registers at the spine end of the banks, antenna repair on
-routed wires, an ECO stage in the chain (its extraction in a session of its
-own), fill kept away from signal wires, and the hand-off views with their own
-checks. In the fourth pass the global route stage derates Metal2 and Metal4
-by 0.3 and 0, repairs once and routes again from scratch, and repairs
-antennas with diodes before another new route (L16).
+pass, L16 to L18 from the fourth, L19 to L21 from the fifth), the bit-exact
+model and its tests, the full RTL at size, frozen at 92d3ad3 with its outline
+and changed since only in the separator's adders (L19), the self-checking
+testbench (bench, coverage and mutants pass in `signoff`), constraints for
+`func`, `mbist` and `shift`, and the flow from synthesis to a filled GDS. The
+third pass gave the flow unit fences by band, band buffers for nets that
+still cross a macro row, a clock tree built band by band with entry buffers
+on both clocks, the ring node gathered at its pins, lock-up latches between
+the clock trees, shared tie cells, read capture registers at the spine end of
+the banks, antenna repair on routed wires, an ECO stage in the chain (its
+extraction in a session of its own), fill kept away from signal wires, and
+the hand-off views with their own checks. The fourth pass derates Metal2 and
+Metal4 by 0.3 and 0 at global routing, repairs once and routes again from
+scratch, and repairs antennas with diodes before another new route (L16). The
+fifth pass gives channel B room and fences the spine units (L21), and strips
+rebuffer chains after every setup repair (L20).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Detailed routing converges too slowly for a pass to finish: on the fourth
-  pass 77,460, 36,975 and 34,631 violations after three iterations of about
-  20 minutes each (the second pass fell to 11,232 at its second). A probe of
-  two iterations on the same derating put them where the placement is
-  densest: the spine part of channel B beside SA (the bin processor's front
-  end and the engine's aux port at 90 to 116% in the global placement, 1,275
-  in one 50 um tile) and the spine's west edge in C1 and C2. The placer raises
-  channel B's target density to 0.78 because the bin processor does not fit at
-  0.60 (L17). Without that fence the peak only moved into the spine below
-  (overflow 4,336). Next: make room in the centre by moving the units that do
-  not talk to the engine's core into the empty column parts, judged after the
-  router's first two iterations (`runs/009_fourth_pass.rst`).
-- Setup: -2.909 ns at the end of the fourth pass's global route (bin
-  processor front end, 27 gates between `tag_index` or `mode` and
-  `first_word`; sequencer group counters; butterflies; lanes); -0.664 ns at
-  the second pass's sign-off. The ECO stage repaired the second pass to
+- Detailed routing: the fifth pass's router falls steadily but had not
+  finished when it was stopped at this landing (958 violations after ten
+  iterations of 5 to 11 minutes at 14 threads). Its violation report is
+  written only at the end, so where the last ones lie is not known yet. The
+  next step is the whole router run, then the antenna rounds, the ECO, the
+  GDS and a full sign-off run on that database.
+- Setup: -1.467 ns at the end of the fifth pass's global route. The worst
+  endpoints are the subtractor (-1.47 ns, 40 endpoints: the 16-bit difference
+  of the queue heads, again built as a carry chain, with its capture register
+  clocked 0.42 ns before its launch), WB0's write data (-1.05 ns, the weight
+  update's step and sum) and the lanes (-0.64 ns). The band split after the
+  global route's repair costs about 0.65 ns (-0.635 before it, -1.28 after).
+  -0.664 ns at the second pass's sign-off, where the ECO stage repaired it to
   -0.253 ns on extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
   GDS of a later pass exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
   antenna nets, 612 router violations. The fixes for shift hold (lock-up
-  latches, +0.049 ns after the tree), the ring clock and the antennas are in
-  the flow but unproven at sign-off.
+  latches, +0.050 ns after the fifth pass's tree), the ring clock and the
+  antennas are in the flow but unproven at sign-off.
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
@@ -128,7 +126,7 @@ Open, each with its figure in `signoff/pending` or above:
   (integration notes, section on fill and timing).
 - The `rtl` check rests on random cycles for 415 compare points behind 32
   constant aux-queue bits (`[[retimed]]` in `signoff/xtc.toml`).
-- Mutant survivors: six, each with its reason in `tb/README.md`.
+- Mutant survivors: seven, each with its reason in `tb/README.md`.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
