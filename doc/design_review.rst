@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15, the fourth pass L16 to L18 and the fifth L19 to L21. Each row gives the failing
+found L1 to L15, the fourth pass L16 to L18 and the fifth L19 to L22. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -357,3 +357,16 @@ covers it. Bench runs are named by their ``+test=`` argument.
        most of them over TB1 and SE, where nets from spine units placed in
        the column parts ran north over the macros.
      - ``runs/010_fifth_pass.rst``.
+   * - L22
+     - With the front end fixed, the subtractor's output registers missed
+       the slow-corner period by 1.47 ns at the fifth pass's global route
+       (40 endpoints): the 16-bit difference of the sample and replica queue
+       heads was built as a carry chain.
+     - high
+     - RTL change with this report as its reason: the two differences run
+       on the prefix adder as a + ~b + 1, the carry in an extra low bit.
+       Yosys proves the whole module equal to the old one (``equiv_make``,
+       ``equiv_induct``, 1,464 equivalence cells), and the proof fails with
+       the carry bit changed. No cycle changes.
+     - ``runs/010_fifth_pass.rst``; bench, equivalence and mutants in
+       sign-off.
