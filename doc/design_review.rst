@@ -360,13 +360,14 @@ covers it. Bench runs are named by their ``+test=`` argument.
    * - L22
      - With the front end fixed, the subtractor's output registers missed
        the slow-corner period by 1.47 ns at the fifth pass's global route
-       (40 endpoints): the 16-bit difference of the sample and replica queue
-       heads was built as a carry chain.
+       (40 endpoints), from the queue heads through the 16-bit difference
+       and the saturation, with the capture clock 0.42 ns before the launch
+       clock.
      - high
-     - RTL change with this report as its reason: the two differences run
-       on the prefix adder as a + ~b + 1, the carry in an extra low bit.
-       Yosys proves the whole module equal to the old one (``equiv_make``,
-       ``equiv_induct``, 1,464 equivalence cells), and the proof fails with
-       the carry bit changed. No cycle changes.
-     - ``runs/010_fifth_pass.rst``; bench, equivalence and mutants in
-       sign-off.
+     - Open. A version with both differences on the prefix adder (proven
+       equal to the old module by Yosys ``equiv_induct``, and the proof
+       fails with its carry bit changed) was taken to the clock tree: the
+       path there was -3.02 ns before repair against -2.05 ns, still through
+       a chain of a21oi and o21ai cells, and -1.824 ns after the tree's
+       repair against -0.689. It was not adopted.
+     - ``runs/010_fifth_pass.rst``.

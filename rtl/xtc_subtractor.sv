@@ -78,8 +78,6 @@ module xtc_subtractor (
 
   logic [15:0] difference0;
   logic [15:0] difference1;
-  logic [16:0] difference0_full;
-  logic [16:0] difference1_full;
   logic [9:0]  corrected0;
   logic [9:0]  corrected1;
 
@@ -305,26 +303,8 @@ module xtc_subtractor (
                  & ~error_ready
                  & ~error_sent;
 
-  // The differences run on the prefix adder, as a + ~b + 1 with the carry in an extra low bit: built
-  // as carry chains they missed the slow-corner period by 1.47 ns at the fifth pass's global route.
-  xtc_prefix_adder #(
-    .WIDTH (17)
-  ) u_difference0_adder (
-    .a   ({{8{sample_head[7]}}, sample_head[7:0], 1'b1}),
-    .b   ({~replica_head[14], ~replica_head[14:0], 1'b1}),
-    .sum (difference0_full)
-  );
-
-  xtc_prefix_adder #(
-    .WIDTH (17)
-  ) u_difference1_adder (
-    .a   ({{8{sample_head[15]}}, sample_head[15:8], 1'b1}),
-    .b   ({~replica_head[29], ~replica_head[29:15], 1'b1}),
-    .sum (difference1_full)
-  );
-
-  assign difference0 = difference0_full[16:1];
-  assign difference1 = difference1_full[16:1];
+  assign difference0 = {{8{sample_head[7]}}, sample_head[7:0]} - {replica_head[14], replica_head[14:0]};
+  assign difference1 = {{8{sample_head[15]}}, sample_head[15:8]} - {replica_head[29], replica_head[29:15]};
 
   // saturate to ten bits
   always_comb begin

@@ -211,10 +211,36 @@ area before routing.
 
 The fourth pass's runs gave 77,460, 36,975 and 34,631 after their first
 three iterations, and the second pass 55,116, 11,232 and 10,309. The router
-was still running when it was stopped at this landing, and it writes its
+was stopped in its eleventh iteration, to give the machine to the subtractor
+trial below, since at about 10% fewer violations an iteration it could not
+have finished, and the chain after it, before this landing. It writes its
 violation report only at its end, so where the last violations lie was not
 read. No GDS, antenna, DRC, LVS, extracted timing or sign-off figure exists
 for this pass.
+
+Subtractor trial
+----------------
+
+With the front end fixed, the subtractor's output registers were the worst
+endpoints at the global route (-1.47 ns, 40 endpoints)::
+
+     0.414    3.916 v _64562_/X (sg13g2_mux4_1)
+     ...      (the difference: 20 stages, mostly a21oi and o21ai)
+     0.263   11.082 ^ rebuffer38359/X (sg13g2_buf_2)
+     2.472    9.992   clock network delay (propagated)
+    -1.467   slack (VIOLATED)
+
+A version of the subtractor with both differences on the prefix adder (a +
+~b + 1, the carry in an extra low bit) was proven equal to the old module by
+Yosys (``equiv_make``, ``equiv_induct`` after ``async2sync``: 1,464
+equivalence cells), and the proof failed with the carry bit changed. The
+bench and sign-off's ``design``, ``bench``, ``coverage`` and ``mutants``
+passed on it, with the same survivors. Taken through the flow to the clock
+tree at 14 threads, it made things worse: the subtractor path was -3.02 ns
+before the tree's repair (-2.05 on the committed run) and still ran through
+a chain of a21oi and o21ai cells after mapping, and the stage ended at
+-1.824 ns (TNS -72.0) against -0.689. The change was not adopted, and the
+run was stopped in its global route.
 
 Not done and next
 -----------------
@@ -223,8 +249,7 @@ Not done and next
   parasitics, the GDS, the hand-off views and a full sign-off run. The global
   route database is kept outside the repository, and ``make detail_route``
   rebuilds it from the committed scripts.
-* Setup: the subtractor's difference on a prefix adder (the same kind of
-  change as the separator's, with the report above as its reason), and the
-  capture clock of its output registers, which arrives 0.42 ns before the
-  launch clock of the sample queue.
+* Setup: the subtractor path needs a look at its mapped logic (the prefix
+  adder did not survive as such) and at the capture clock of its output
+  registers, which arrives 0.42 ns before the launch clock of the queues.
 * The band split after the global route's repair costs about 0.65 ns.

@@ -433,11 +433,21 @@ before the clock tree, with no timing read.
      - ``010_fifth_pass.rst``
    * - fifth pass
      - 2966a17 (placement and floorplan scripts as run differ in comments and a zero fence offset)
-     - detailed route (stopped at the landing in its eleventh iteration)
+     - detailed route (stopped in its eleventh iteration)
      - -0.689 (tree), -1.467 (global route)
      - -16.7, -85.7
      - +0.040 (tree), -0.057 (global route)
      - 12 (7 at the first route)
      - 59,641 after the router's first iteration, 958 after its tenth
      - 52,776, 967,275 after detailed placement; 58,937, 1,105,195 at global route
+     - ``010_fifth_pass.rst``
+   * - fifth pass trial, subtractor differences on the prefix adder
+     - 4c60bdd (reverted)
+     - global route (stopped)
+     - -0.398 (detailed placement), -1.824 (tree)
+     - -6.4, -72.0
+     - +0.039 (tree)
+     - not read
+     - not run
+     - after the tree, not read
      - ``010_fifth_pass.rst``

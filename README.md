@@ -28,8 +28,8 @@ processor's separators on prefix adders. Its global route ends with an
 overflow of 12 and setup at -1.467 ns (-2.909 on the fourth pass), and its
 detailed route converges where the fourth pass's did not: 59,641, 20,050,
 19,376, 4,983, 2,804, 2,130, 1,662, 1,490, 1,061 and 958 violations after
-iterations 0 to 9. The router was still running at this landing, so this
-pass has no GDS and no sign-off run yet. The hand-off views in `views/` are
+iterations 0 to 9. The router was stopped in its eleventh iteration, so
+this pass has no GDS and no sign-off run yet. The hand-off views in `views/` are
 those of the second pass, the best routed database so far.
 
 ## Targets and results
@@ -52,7 +52,7 @@ of zero that was written out).
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 52,776 after detailed placement, 58,937 at global route (54.17% and 58.33% utilization) | `make global_route`, fifth pass | 2966a17 |
 | Global routing overflow | 0 | 12 at the end of the stage, 7 at its first route (fourth pass 177) | `make global_route`, fifth pass | 2966a17 |
-| Detailed routing violations | 0 | 59,641 after the first iteration, 958 after the tenth, still falling when stopped at this landing (fourth pass 34,631 after the third) | `make detail_route`, fifth pass | 2966a17 |
+| Detailed routing violations | 0 | 59,641 after the first iteration, 958 after the tenth, still falling when stopped (fourth pass 34,631 after the third) | `make detail_route`, fifth pass | 2966a17 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.689 / -0.737 / +15.850 ns (third pass -1.874 / -1.911 / +15.20) | `make cts`, fifth pass | 2966a17 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.040 / +0.051 / +0.050 ns | `make cts`, fifth pass | 2966a17 |
 | Setup and hold after the global route's repair, func | met | -1.467 ns (TNS -85.7), -0.057 ns (fourth pass -2.909 ns, TNS -323.5, -0.106) | `make global_route`, fifth pass | 2966a17 |
@@ -78,7 +78,7 @@ the repository.
 
 Closed: the specification with its floorplan, clocking and corrected size,
 the interface description, the design review table (L1 to L15 from the second
-pass, L16 to L18 from the fourth, L19 to L21 from the fifth), the bit-exact
+pass, L16 to L18 from the fourth, L19 to L22 from the fifth), the bit-exact
 model and its tests, the full RTL at size, frozen at 92d3ad3 with its outline
 and changed since only in the separator's adders (L19), the self-checking
 testbench (bench, coverage and mutants pass in `signoff`), constraints for
@@ -97,17 +97,18 @@ rebuffer chains after every setup repair (L20).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Detailed routing: the fifth pass's router falls steadily but had not
-  finished when it was stopped at this landing (958 violations after ten
-  iterations of 5 to 11 minutes at 14 threads). Its violation report is
+- Detailed routing: the fifth pass's router falls steadily but could not
+  finish, with the chain after it, before this landing, and was stopped (958
+  violations after ten iterations of 5 to 14 minutes at 14 threads). Its violation report is
   written only at the end, so where the last ones lie is not known yet. The
   next step is the whole router run, then the antenna rounds, the ECO, the
   GDS and a full sign-off run on that database.
 - Setup: -1.467 ns at the end of the fifth pass's global route. The worst
-  endpoints are the subtractor (-1.47 ns, 40 endpoints: the 16-bit difference
-  of the queue heads, again built as a carry chain, with its capture register
-  clocked 0.42 ns before its launch), WB0's write data (-1.05 ns, the weight
-  update's step and sum) and the lanes (-0.64 ns). The band split after the
+  endpoints are the subtractor (-1.47 ns, 40 endpoints: the queue heads'
+  difference and saturation, with its capture register clocked 0.42 ns
+  before its launch; a prefix adder there made it worse, L22), WB0's write
+  data (-1.05 ns, the weight update's step and sum) and the lanes (-0.64
+  ns). The band split after the
   global route's repair costs about 0.65 ns (-0.635 before it, -1.28 after).
   -0.664 ns at the second pass's sign-off, where the ECO stage repaired it to
   -0.253 ns on extracted parasitics.
