@@ -252,4 +252,12 @@ Not done and next
 * Setup: the subtractor path needs a look at its mapped logic (the prefix
   adder did not survive as such) and at the capture clock of its output
   registers, which arrives 0.42 ns before the launch clock of the queues.
-* The band split after the global route's repair costs about 0.65 ns.
+* The band split after the global route's repair costs about 0.65 ns. A
+  rerun of that part of the stage on this run's database (after the sizing
+  and hold repair: -0.63 ns) put the loss on the subtractor: its output
+  registers went from -0.32 to -1.28 ns through the split, the legalization
+  and the new route, and WB0's write data from -0.62 to -0.92. The
+  subtractor's queues and output registers sit in the south band on both
+  sides of the spine's west edge, east of the delay line (268 of its named
+  cells in the column part, 247 in the spine); why their nets are split
+  there is the next thing to read.

@@ -108,9 +108,10 @@ Open, each with its figure in `signoff/pending` or above:
   difference and saturation, with its capture register clocked 0.42 ns
   before its launch; a prefix adder there made it worse, L22), WB0's write
   data (-1.05 ns, the weight update's step and sum) and the lanes (-0.64
-  ns). The band split after the
-  global route's repair costs about 0.65 ns (-0.635 before it, -1.28 after).
-  -0.664 ns at the second pass's sign-off, where the ECO stage repaired it to
+  ns). The band split after the global route's repair costs about 0.65 ns
+  (-0.635 before it, -1.28 after), nearly all of it on the subtractor, whose
+  paths lose 0.95 ns there (`runs/010_fifth_pass.rst`). -0.664 ns at the
+  second pass's sign-off, where the ECO stage repaired it to
   -0.253 ns on extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
