@@ -259,5 +259,6 @@ Not done and next
   and the new route, and WB0's write data from -0.62 to -0.92. The
   subtractor's queues and output registers sit in the south band on both
   sides of the spine's west edge, east of the delay line (268 of its named
-  cells in the column part, 247 in the spine); why their nets are split
-  there is the next thing to read.
+  cells in the column part, 247 in the spine). Its worst path after that
+  step holds no band buffer, so the loss comes with the legalization or the
+  new route; which of them is the next thing to read.
