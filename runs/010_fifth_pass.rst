@@ -56,7 +56,9 @@ against 370; C1 and C2 207 um against 236; the band above the delay line 80
 um against 100), the spine units get a fence of their own (the spine from the
 south edge up to channel B), and the placer's target density is 0.52 instead
 of 0.60, since the repairs and the tree add about 12 points where the logic is
-busiest. Channel B's target is then raised only to 0.64.
+busiest. Channel B's target is then raised only to 0.64. The spine units
+that left channel B moved south: the spine part of the south band went from
+36.6% to 76.5%, as full as the spine parts of C1 and C2.
 
 A first version of the spine fence reached 250 um into the column parts on
 each side, to give the spine units more room. Its global route overflowed on

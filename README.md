@@ -26,7 +26,7 @@ fences the spine units below it, places at a density of 0.52, strips the
 setup repair's chains of single buffers after every repair and runs the bin
 processor's separators on prefix adders. Its global route ends with an
 overflow of 12 and setup at -1.467 ns (-2.909 on the fourth pass), and its
-detailed route converges where the fourth pass's did not: 59,641, 20,050,
+detailed route falls much faster than the fourth pass's: 59,641, 20,050,
 19,376, 4,983, 2,804, 2,130, 1,662, 1,490, 1,061 and 958 violations after
 iterations 0 to 9. The router was stopped in its eleventh iteration, so
 this pass has no GDS and no sign-off run yet. The hand-off views in `views/` are
