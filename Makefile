@@ -21,7 +21,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
 endef
 
-.PHONY: all synth floorplan scan pdn place detail_place mode-reports test model ci-flow check-floorplan cell-breakdown clean
+.PHONY: all synth floorplan scan pdn place detail_place mode-reports test proof model ci-flow check-floorplan cell-breakdown clean
 
 all: detail_place
 
@@ -68,6 +68,11 @@ check-floorplan: $(BUILD)/place.odb
 
 test:
 	bash tb/run_bench.sh
+
+# equivalence proofs of RTL changes made for timing
+proof:
+	mkdir -p build/proof
+	cd tb/formal && sby -f --prefix $(CURDIR)/build/proof/fifo_head fifo_head.sby
 
 model:
 	@echo "make model: reserved"

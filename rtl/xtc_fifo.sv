@@ -1,7 +1,8 @@
 // Small first-in first-out queue, one clock-gated register per entry
 module xtc_fifo #(
-  parameter int WIDTH    = 16,
-  parameter int PTR_BITS = 1
+  parameter int WIDTH         = 16,
+  parameter int PTR_BITS      = 1,
+  parameter bit REGISTER_HEAD = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -64,6 +65,34 @@ module xtc_fifo #(
     assign entry[i] = stored;
   end
 
-  assign head = entry[read_ptr];
+  // head
+  // With REGISTER_HEAD the head comes from a register that is loaded with the
+  // entry that read_ptr will point at, so the entry multiplexer and the wide
+  // fanout of read_ptr are off the paths behind head. Whenever count is
+  // nonzero it holds the same value as entry[read_ptr].
+  if (REGISTER_HEAD) begin : g_head_register
+    logic [PTR_BITS-1:0] next_read_ptr;
+    logic [WIDTH-1:0]    next_head;
+    logic                head_clk;
+    logic [WIDTH-1:0]    head_q;
+
+    assign next_read_ptr = flush ? '0 : read_ptr + {{(PTR_BITS-1){1'b0}}, pop};
+    assign next_head     = (push && (write_ptr == next_read_ptr)) ? push_data : entry[next_read_ptr];
+
+    xtc_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (push | pop | flush),
+      .test_enable (cg_test_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= next_head;
+    end
+
+    assign head = head_q;
+  end else begin : g_head_select
+    assign head = entry[read_ptr];
+  end
 
 endmodule

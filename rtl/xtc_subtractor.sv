@@ -260,8 +260,9 @@ module xtc_subtractor (
   );
 
   xtc_fifo #(
-    .WIDTH    (16),
-    .PTR_BITS (2)
+    .WIDTH         (16),
+    .PTR_BITS      (2),
+    .REGISTER_HEAD (1'b1)
   ) u_sample_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -282,8 +283,9 @@ module xtc_subtractor (
   assign replica1 = {rounded1[16:3], rounded1[2] & (rounded1[1:0] != 2'd0)};
 
   xtc_fifo #(
-    .WIDTH    (30),
-    .PTR_BITS (2)
+    .WIDTH         (30),
+    .PTR_BITS      (2),
+    .REGISTER_HEAD (1'b1)
   ) u_replica_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -46,6 +46,19 @@ expected map.
 | Final netlist of the second pass (99e3aee) | 13 of 13 | empty map |
 | RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map |
 
+## Proof of the registered queue head
+
+The subtractor's two queues take their head from a register (`REGISTER_HEAD`
+of `xtc_fifo`). `make proof` runs `tb/formal/fifo_head.sby`, which puts both
+versions of the queue side by side on the same inputs and proves with ABC's
+PDR that the counts always agree and that the heads agree whenever the queue
+holds an entry. It runs at 3, 16 and 30 bits with four entries and at two
+entries, in about 80 s. The inputs keep the queue's contract (no pop when
+empty, no push when full without a pop), because an entry that was never
+written holds different values in the two copies. With the head register
+loaded from the wrong source (the `==` of the push bypass turned into `!=`)
+the proof fails in its base case at step 2.
+
 ## Mutants that no run catches
 
 The sign-off draw at the default seed leaves these survivors. Numbers are those
