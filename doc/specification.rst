@@ -686,6 +686,9 @@ the second pass). Four rules keep the floor routable:
   TB4 to TB7 ports, butterfly 1; south band: subtractor; north band: the read
   sample skid buffer). The placer takes a fence of two boxes by its bounding
   box, so in effect each fence spans its band's full width, spine included.
+  The subtractor's fence is therefore the west part of the south band alone,
+  beside its delay line. With both parts it spread into the spine under the
+  pass-through pins, where the repairs then found no room.
   The spine units (the engine's crossbar, control and twiddles, the
   sequencer, MBIST and the pass-through bus) have a fence of their own, the
   spine from the south edge up to channel B, so that they stay out of
@@ -702,9 +705,13 @@ the second pass). Four rules keep the floor routable:
   move or add cells, up to the global route's own repair.
 * Every register on a macro pin is placed beside its pin before global
   placement, several rows deep in pin order, so that it holds its unit's logic
-  in the channel that the pin faces. The capture registers of the transform
-  banks' read data are the exception: they stand in a block of six rows at
+  in the channel that the pin faces. There are two exceptions. The capture
+  registers of the transform banks' read data stand in a block of six rows at
   the spine end of their macro, because the crossbar in the spine reads them.
+  The weight banks' write data registers are left to the placer, so that the
+  weight update's 32-bit add, which ends in them, is not stretched along the
+  macro's pin edge. From such a register to the macro's data input most
+  of a cycle is free.
 * The north band and the band above the delay line hold only their port and
   pin registers, so the height goes to channel B and channels C1 and C2.
 

@@ -41,4 +41,9 @@ report_checks -path_delay min -corner fast -format end -group_path_count 5
 repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 
+# The repair's cells are legalized here, so that the next session routes and sizes on the places
+# that they keep. Legalized only at the end of that session, the fifth pass lost 0.9 ns of setup
+# (-0.12 to -1.01 ns on placement estimates) to cells moved out of full rows.
+detailed_placement
+
 write_db $build/global_route_repair.odb

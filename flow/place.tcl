@@ -8,7 +8,10 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 # SRAM pin registers
 # Every macro pin has its register in the rows right beside the pin, which the plan asks for on the
-# read data (5.22 ns clock-to-output at the slow corner). We also place them here, before global
+# read data (5.22 ns clock-to-output at the slow corner). The weight banks' write data registers are
+# the exception. The weight update's 32-bit add ends in them, and pinned along the macro it was
+# stretched over 440 um of row (-1.05 ns at the fifth pass's global route), while from the register
+# to the macro's data input most of a cycle is free. We also place them here, before global
 # placement, because the placer sees only half-perimeter wire length: left free it pulls a bank's
 # registers over the macro row towards logic in the other channel, and those nets then detour
 # through the spine. Fixed at the pins, the registers hold each unit's logic in its own channel.
@@ -24,6 +27,7 @@ foreach macro [$block getInsts] {
   set registers [dict create]
   set read_registers [dict create]
   set is_bank [string match *u_engine.u_tb* [$macro getName]]
+  set is_weight_bank [string match *u_binproc.u_wb* [$macro getName]]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -35,6 +39,8 @@ foreach macro [$block getInsts] {
       set other_pin [[$other getMTerm] getName]
       if {$other_pin eq "D" && [$iterm isOutputSignal] && $is_bank} {
         dict set read_registers $inst $pin_x
+      } elseif {$is_weight_bank && [string match A_DIN* [[$iterm getMTerm] getName]]} {
+        continue
       } elseif {($other_pin eq "D" && [$iterm isOutputSignal]) || ($other_pin eq "Q" && [$iterm isInputSignal])} {
         if {![dict exists $registers $inst]} {
           dict set registers $inst $pin_x
@@ -195,13 +201,25 @@ set band_spans [dict create \
   channel_c1 [list [expr {[macro_edge *u_engine.u_tb2.u_mem top] + $halo}] [expr {[macro_edge *u_engine.u_tb0.u_mem bottom] - $halo}]] \
   channel_c2 [list [expr {[macro_edge *u_engine.u_tb6.u_mem top] + $halo}] [expr {[macro_edge *u_engine.u_tb4.u_mem bottom] - $halo}]] \
   south_band [list [$core yMin] [expr {[macro_edge *u_engine.u_tb6.u_mem bottom] - $halo}]]]
+# The subtractor's band is its west part alone, beside its delay line in the south-west corner, and
+# reaches into the spine up to its output pins. Fenced by both parts, which the placer reads as the
+# whole band, it spread into the spine below the pass-through pins, and legalizing the repairs there
+# moved cells by up to 114 um and took its difference path from -0.12 to -1.01 ns on the fifth pass.
+# Ending at the spine's edge, the fence stopped the placer's buffering (RSZ-2008 on a driver of the
+# aux requests).
+set subtractor_reach [ord::microns_to_dbu 120.0]
+
 set groups [dict create]
 dict for {band span} $band_spans {
   lassign $span bottom top
   set region [odb::dbRegion_create $block $band]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$core xMin] $bottom $spine_left $top
-  odb::dbBox_create $region $spine_right $bottom [$core xMax] $top
+  if {$band eq "south_band"} {
+    odb::dbBox_create $region [$core xMin] $bottom [expr {$spine_left + $subtractor_reach}] $top
+  } else {
+    odb::dbBox_create $region [$core xMin] $bottom $spine_left $top
+    odb::dbBox_create $region $spine_right $bottom [$core xMax] $top
+  }
   dict set groups $band [odb::dbGroup_create $region $band]
 }
 
