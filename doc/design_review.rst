@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15, the fourth pass L16 to L18 and the fifth L19 to L22. Each row gives the failing
+found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22 and the sixth L23 and L24. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -364,10 +364,34 @@ covers it. Bench runs are named by their ``+test=`` argument.
        and the saturation, with the capture clock 0.42 ns before the launch
        clock.
      - high
-     - Open. A version with both differences on the prefix adder (proven
+     - A version with both differences on the prefix adder (proven
        equal to the old module by Yosys ``equiv_induct``, and the proof
        fails with its carry bit changed) was taken to the clock tree: the
        path there was -3.02 ns before repair against -2.05 ns, still through
        a chain of a21oi and o21ai cells, and -1.824 ns after the tree's
-       repair against -0.689. It was not adopted.
-     - ``runs/010_fifth_pass.rst``.
+       repair against -0.689. It was not adopted. The sixth pass gives the
+       subtractor's queues a registered head, which takes the read pointer's
+       fanout and the 4-to-1 multiplexer (1.77 ns at synthesis) off the
+       path, and fences the subtractor in the south band's west part. Its
+       worst endpoint at the global route is -0.16 ns.
+     - ``runs/011_sixth_pass.rst``; ``make proof``; bench.
+   * - L23
+     - The global route stage's repair was legalized only at the end of the
+       next session, after that session's sizing. On the fifth pass the
+       legalizer then moved 4,178 cells (307 by over 20 um, up to 114 um,
+       most in the spine under the pass-through pins), and setup went from
+       -0.12 to -1.01 ns on placement estimates.
+     - high
+     - The global route stage legalizes its repair before it writes its
+       database.
+     - ``runs/011_sixth_pass.rst``.
+   * - L24
+     - The weight update's 32-bit add starts in the weight bank's read
+       registers and ends in its write data registers, all placed at their
+       macro pins, so the add was stretched along 440 to 500 um of WB0's pin
+       row (-1.05 ns at the fifth pass's global route).
+     - high
+     - The write data registers of WB0 and WB1 are left to the placer
+       (-0.51 ns at the sixth pass's global route, the add now following
+       the read registers).
+     - ``runs/011_sixth_pass.rst``.

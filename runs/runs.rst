@@ -451,3 +451,33 @@ before the clock tree, with no timing read.
      - not run
      - after the tree, not read
      - ``010_fifth_pass.rst``
+   * - fifth pass, detailed route again on its global route
+     - 2966a17 (database of the fifth pass copied), 11 threads
+     - detailed route (stopped in its eleventh iteration)
+     - -1.467 (global route)
+     - -85.7
+     - -0.057
+     - 12
+     - 59,641 after the first iteration, 958 after the tenth, each iteration as at 14 threads
+     - 58,937 at global route
+     - ``011_sixth_pass.rst``
+   * - sixth pass
+     - 86b5926
+     - detailed route (stopped, see the record)
+     - -0.253 (detailed placement), -0.209 (tree), -0.514 (global route)
+     - -1.5, -4.0, -34.4
+     - +0.029 (tree), +0.027 (global route)
+     - 20 (1 at the first route)
+     - 59,021 after the first iteration, 782 after the eleventh
+     - 53,123, 972,938 after detailed placement; 58,697, 1,101,232 at global route
+     - ``011_sixth_pass.rst``
+   * - sixth pass trial, weight banks' read registers free too
+     - 86b5926 with the read registers left out of the pinning, uncommitted
+     - global route
+     - -0.646 (detailed placement), -0.430 (tree), -0.665 (global route)
+     - -10.4, -2.8, -34.5
+     - +0.036 (tree), +0.048 (global route)
+     - 10
+     - not run
+     - not read
+     - ``011_sixth_pass.rst``
