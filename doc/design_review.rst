@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22 and the sixth L23 and L24. Each row gives the failing
+found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22 and the sixth L23 to L25. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -395,3 +395,17 @@ covers it. Bench runs are named by their ``+test=`` argument.
        (-0.51 ns at the sixth pass's global route, the add now following
        the read registers).
      - ``runs/011_sixth_pass.rst``.
+   * - L25
+     - ABC's default script maps for area and returned the same netlist for
+       every delay target from 7.52 ns down to 0.5 ns. A 32-bit Kogge-Stone
+       adder left it as a chain of 20 gates (11 before mapping, 3.9 ns by
+       ABC's estimate), so every wide add of the design reached placement
+       as a carry chain, and the lanes, weight update, crossbar and bin
+       front end started with 1.2 to 2.0 ns of slack at synthesis.
+     - high
+     - Synthesis runs ABC with its own script, structural choices and the
+       delay mapper ``map`` at 4.0 ns with ABC's buffering and sizing (3.1%
+       more cell area, 53.82% at the scanned netlist). At the global route
+       of a trial with the sixth pass's flow: -0.273 ns, TNS -1.7, 27
+       violating endpoints (-0.514, -34.4 and 156 without).
+     - ``runs/012_synthesis_mapping.rst``; not yet routed.

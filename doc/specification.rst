@@ -587,6 +587,11 @@ Margin, core to die    3.84 um (8 sites) east and west, 3.78 um (one row) north 
 Utilization            52.98% on the placed design before the clock tree (d292dca)
 =====================  ==============================================
 
+Synthesis now maps for delay instead of area (review finding L25), which
+adds 3.1% of cell area, most of it ABC's buffers, and the placed netlist
+fills the frozen core to 53.81% (trial of the seventh pass, ``place.odb``),
+inside the floorplan's 53% +/- 1.
+
 Size
 ~~~~
 

@@ -201,6 +201,7 @@ set band_spans [dict create \
   channel_c1 [list [expr {[macro_edge *u_engine.u_tb2.u_mem top] + $halo}] [expr {[macro_edge *u_engine.u_tb0.u_mem bottom] - $halo}]] \
   channel_c2 [list [expr {[macro_edge *u_engine.u_tb6.u_mem top] + $halo}] [expr {[macro_edge *u_engine.u_tb4.u_mem bottom] - $halo}]] \
   south_band [list [$core yMin] [expr {[macro_edge *u_engine.u_tb6.u_mem bottom] - $halo}]]]
+
 # The subtractor's band is its west part alone, beside its delay line in the south-west corner, and
 # reaches into the spine up to its output pins. Fenced by both parts, which the placer reads as the
 # whole band, it spread into the spine below the pass-through pins, and legalizing the repairs there

@@ -5,7 +5,6 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
-set period_ps 7520
 
 # sources as listed in the design description
 set description [exec python3 -c {
@@ -69,7 +68,19 @@ close $constraint_file
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_dlygate4sd*}
 set abc_dont_use {}
 foreach cell $dont_use { lappend abc_dont_use -dont_use $cell }
-abc -liberty $stdcell_lib -D $period_ps -constr $abc_constraints {*}$abc_dont_use
+
+# ABC's default script maps for area under the delay target, and it returned a 32-bit Kogge-Stone
+# adder as a chain of 20 gates (3.9 ns by its own estimate) for any target from 7.52 ns down to
+# 0.5 ns, so every wide add of the design left synthesis as a carry chain. The older mapper with a
+# target keeps the tree (12 gates, 1.5 ns). The target is the 7.52 ns period less clock to output,
+# setup and uncertainty (6.55 ns of logic), divided by the 1.6 that placement, wires and repair
+# buffers made of the subtractor's path on the fifth pass.
+set abc_target_ps 4000
+set abc_script $build/abc.script
+set script_file [open $abc_script w]
+puts $script_file "strash; dch -f; map -D $abc_target_ps; topo; buffer; upsize -D $abc_target_ps; dnsize -D $abc_target_ps; stime -p"
+close $script_file
+abc -liberty $stdcell_lib -constr $abc_constraints -script $abc_script {*}$abc_dont_use
 opt_clean
 
 setattr -mod -unset keep_hierarchy xtc_sram_port*

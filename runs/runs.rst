@@ -481,3 +481,23 @@ before the clock tree, with no timing read.
      - not run
      - not read
      - ``011_sixth_pass.rst``
+   * - seventh pass trial, synthesis mapped for delay
+     - the commit that follows c81091f (``flow/synth.tcl``)
+     - global route
+     - -0.417 (detailed placement), +0.017 (tree), -0.273 (global route)
+     - -2.9, 0.0, -1.7
+     - +0.032 (tree), +0.028 (global route)
+     - 19 (15 at the first route)
+     - not run
+     - 60,407, 1,002,650 after detailed placement; 65,691, 1,129,228 at global route
+     - ``012_synthesis_mapping.rst``
+   * - seventh pass trial, mapped for delay without ABC's buffers
+     - the same with ``buffer`` left out of the ABC script, uncommitted
+     - global route
+     - -1.099 (detailed placement), -0.201 (tree), -0.994 (global route)
+     - -14.3, -0.6, -7.3
+     - +0.035 (tree), -0.015 (global route)
+     - 81 (50 at the first route)
+     - not run
+     - 60,591, 1,005,929 after detailed placement; 66,239, 1,136,400 at global route
+     - ``012_synthesis_mapping.rst``
