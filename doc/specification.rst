@@ -598,32 +598,34 @@ Size
 The requirements estimate about 31,000 cells as placed. The frozen RTL
 synthesizes to 43,375 cells: 33,633 gates, 7,909 flops, and 1,823 buffers
 that the flow removes and rebuilds on placed loads. The layout adds ties,
-repair buffers, the clock tree, spares and lock-up latches. The planned
-size is therefore corrected to the count of the third pass
-(``flow/cell_breakdown.tcl`` on its detailed placement and global route,
-scripts of fe2d470), which neither pads the design nor cuts its function. The
-third pass stopped in detailed routing (``runs/008_third_pass.rst``); the
+repair buffers, the clock tree, spares and lock-up latches, and synthesis
+mapped for delay (review finding L25) adds about 7,000 gates, most of them
+ABC's buffers. The planned size is therefore corrected to the count at the
+global route of the present flow (``flow/cell_breakdown.tcl`` on the seventh
+trial's detailed placement and global route, scripts of 5863516), which
+neither pads the design nor cuts its function. The sixth pass (86b5926),
+mapped for area, is given beside it. Neither has been routed in detail; the
 second pass routed with 66,650 cells, 8,842 of them ties.
 
-=====================  ==========  ============  ===========================================
-Kind                   Placed      Global route  Notes
-=====================  ==========  ============  ===========================================
-Gates                  33,633      33,633        synthesized; by unit below
-Flops                  7,909       7,909         every one a scan flop
-Tie cells              1,916       1,916         shared within 30 um, at most eight loads
-Repair buffers         9,375       11,394        port, slew, fanout, timing and band buffers
-Clock tree             0           3,014         entry buffers, trunk, band drivers, trees
-Spare cells            560         560           70 groups of six with their ties
-Lock-up latches        48          48            on the scan chains (their ties count above)
-Antenna diodes         0           263           from the global route's repair
-Total                  53,441      58,737
-=====================  ==========  ============  ===========================================
+=====================  ==========  ============  ============  ==========================================
+Kind                   Placed      Global route  Sixth pass    Notes
+=====================  ==========  ============  ============  ==========================================
+Gates                  40,548      40,548        33,595        synthesized; by unit below
+Flops                  7,955       7,955         7,955         every one a scan flop
+Tie cells              2,065       2,065         2,077         shared within 30 um, at most eight loads
+Repair buffers         9,261       11,341        11,094        port, slew, fanout, timing and band buffers
+Clock tree             0           2,954         2,971         entry buffers, trunk, band drivers, trees
+Spare cells            568         568           592           71 groups of six, two ties each (74 on the sixth)
+Lock-up latches        10          10            18            on the scan chains (their ties count above)
+Antenna diodes         0           250           395           from the global route's repair
+Total                  60,407      65,691        58,697
+=====================  ==========  ============  ============  ==========================================
 
-Gates by unit, where a gate without a unit in its name counts with the unit
-of most of its neighbours: bin processor 17,127, engine crossbar, control and
-bank ports 9,438, butterflies 1,941 and 2,904, framer 848, subtractor 547,
-sequencer 462, ring 222, MBIST 119, and 25 that no neighbour decides (counted
-on the third pass's global route).
+Gates by unit at the global route, where a gate without a unit in its name
+counts with the unit of most of its neighbours: bin processor 20,989,
+engine crossbar, control and bank ports 12,291, butterflies 2,202 and 2,216,
+subtractor 972, framer 776, sequencer 573, ring 291, MBIST 129, pass-through
+85, and 24 that no neighbour decides.
 
 The outline was frozen with one tie cell for every tied pin, as the
 floorplan then split them (8,890 ties). Sharing them removes 6,974 ties

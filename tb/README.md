@@ -42,7 +42,7 @@ expected map.
 
 | Design | Macros flagged alone | Run without a fault |
 |---|---|---|
-| RTL (unchanged since 92d3ad3) | 13 of 13 | empty map |
+| RTL of 07454ac (queue heads registered) | 13 of 13 | empty map |
 | Final netlist of the second pass (99e3aee) | 13 of 13 | empty map |
 | RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map |
 
