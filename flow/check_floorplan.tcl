@@ -93,6 +93,10 @@ foreach {pattern orientation column} $plan {
   if {[$box xMin] % $track} {
     fail [format "macro %s at x = %.3f um is off the 0.48 um track pitch" [$inst getName] [um [$box xMin]]]
   }
+  set off_grid [macro_pins_off_grid $inst]
+  if {[llength $off_grid]} {
+    fail "macro [$inst getName] has [llength $off_grid] signal pins off the track grid, [lindex $off_grid 0] first"
+  }
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
     fail "macro [$inst getName] has no halo"

@@ -206,6 +206,36 @@ proc buffer_loads {master name net_name type upstream loads x y} {
   return $buffer
 }
 
+# Signal pins of a macro that no routing track reaches: neither a Metal2 track through their x range
+# nor a Metal3 track through their y range. The router reaches such a pin only off the grid (DRT-0418).
+proc macro_pins_off_grid {inst} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set vertical [$block findTrackGrid [$tech findLayer Metal2]]
+  set horizontal [$block findTrackGrid [$tech findLayer Metal3]]
+  set off_grid {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {![on_track $vertical x [$box xMin] [$box xMax]] && ![on_track $horizontal y [$box yMin] [$box yMax]]} {
+      lappend off_grid [[$iterm getMTerm] getName]
+    }
+  }
+  return $off_grid
+}
+
+proc on_track {grid axis low high} {
+  set patterns [expr {$axis eq "x" ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [expr {$axis eq "x" ? [$grid getGridPatternX $index] : [$grid getGridPatternY $index]}] origin count step
+    set first [expr {$low <= $origin ? 0 : ($low - $origin + $step - 1) / $step}]
+    if {$first < $count && $origin + $first * $step <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # bands between the macro rows
 # The macro abstracts block Metal1 to Metal3 and leave Metal4 no free column over a macro row, so a
 # net can pass from one channel to another only through the spine. The global router does not find

@@ -171,6 +171,27 @@ foreach row $macro_rows gap $gap_above {
 }
 place_macro -macro_name [$delay_line getName] -location [list $core_left $core_bottom] -orientation MX -exact
 
+# pins on the track grid
+# The 118.78 um macros are not a whole number of 0.42 um tracks high, so mirrored they have their pin
+# edge 0.34 um above a Metal3 track, and their pins are too narrow for a Metal2 track (400 pins of
+# SA, SE and the delay line were off the grid for the router on the sixth pass). Such a macro moves
+# up until its pin edge meets the next track.
+set row_pitch [ord::microns_to_dbu 0.42]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![llength [macro_pins_off_grid $inst]]} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  set shift [expr {($row_pitch - $edge % $row_pitch) % $row_pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  set off_grid [macro_pins_off_grid $inst]
+  if {[llength $off_grid]} {
+    error "[$inst getName]: [llength $off_grid] pins off the track grid after a shift of [ord::dbu_to_microns $shift] um"
+  }
+  puts [format "%s moved up %.2f um onto the track grid" [$inst getName] [ord::dbu_to_microns $shift]]
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
