@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
-found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22 and the sixth L23 to L25. Each row gives the failing
+found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22 and the sixth L23 to L26. Each row gives the failing
 case, its severity, what we changed (or why nothing), and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -409,3 +409,15 @@ covers it. Bench runs are named by their ``+test=`` argument.
        of a trial with the sixth pass's flow: -0.273 ns, TNS -1.7, 27
        violating endpoints (-0.514, -34.4 and 156 without).
      - ``runs/012_synthesis_mapping.rst``; not yet routed.
+   * - L26
+     - The router found 400 signal pins of SA, SE and the delay line off the
+       routing grid on the sixth pass (DRT-0418). Mirrored, the 118.78 um
+       macros have their pin edge 0.34 um above a Metal3 track, and the pins
+       are too narrow for a Metal2 track.
+     - medium
+     - Such a macro is moved up to the next track (0.08 um). Pin access on the
+       seventh trial's database with the three macros moved found every pin
+       on the grid.
+     - ``make check-floorplan`` (fails on the sixth pass's placement with
+       157, 157 and 86 pins); its effect on the router's late iterations is
+       not measured yet.

@@ -642,7 +642,10 @@ lies on the 0.48 um track pitch and all thirteen see their pins in the same
 place against the tracks. The kit's SRAM pins stand on an irregular pitch (an
 11.24 um bit period, 0.51 to 5.61 um between neighbours), so no offset puts
 more than about 15% of them on a Metal2 track, and the router reaches the rest
-off the tracks. The first synthesis (commit 92d3ad3) gives a core of 2,075.52
+from a Metal3 track along the pin edge. The 118.78 um macros are not a whole
+number of 0.42 um tracks high, so where they are mirrored (SA, SE and the
+delay line) they stand 0.08 um above their row, which puts their pin edge on
+a Metal3 track. The first synthesis (commit 92d3ad3) gives a core of 2,075.52
 x 1,595.16 um, so the spine between the columns is about 506 um wide. The macro
 rows take 3 x 118.78 + 4 x 64.36 = 614 um of the height, leaving 981 um for
 the bands.
