@@ -161,12 +161,21 @@ Detailed route
 --------------
 
 The router (11 threads, no bound on its iterations) left 59,021, 20,830,
-19,149, 5,130, 3,386, 2,366, 1,726, 1,416, 1,265, 1,194 and 782 violations
-after iterations 0 to 10, close to the fifth pass's 59,641 to 958 after ten.
-The fifth pass's global route was routed again here at 11 threads, and its
-first ten iterations gave exactly the counts of the 14-thread run, so the
-thread count does not change the router's result. The late iterations took
-17 to 23 minutes each (8 to 11 in the first half), so the router was
-stopped in its twelfth iteration to land this pass, and no GDS or sign-off
-run exists for it. Its violation report is written only at the end of the
-run, so where the last violations lie is not known.
+19,149, 5,130, 3,386, 2,366, 1,726, 1,416, 1,265, 1,194, 782, 458 and 413
+violations after iterations 0 to 12, close to the fifth pass's 59,641 to 958
+after ten. The fifth pass's global route was routed again here at 11
+threads, and its first ten iterations gave exactly the counts of the
+14-thread run, so the thread count does not change the router's result. The
+late iterations took 17 to 35 minutes each (8 to 11 in the first half), and
+the last one removed only 45 violations, so the router was stopped in its
+fourteenth iteration, and no GDS or sign-off run exists for this pass. Its
+violation report is written only at the end of the run, so where the last
+violations lie is not known. Its log names 400 SRAM signal pins that no
+routing track reaches::
+
+   [WARNING DRT-0418] Term u_binproc.u_sa.u_mem/A_DIN[32] has no pins on routing grid
+
+157 on SA, 157 on SE and 86 on the delay line, the three mirrored 118.78 um
+macros, whose pin edge lies 0.34 um above a Metal3 track. The floorplan now
+moves them up to the track (review finding L26). Whether the router's tail
+lay at these pins is not known.

@@ -468,7 +468,7 @@ before the clock tree, with no timing read.
      - -1.5, -4.0, -34.4
      - +0.029 (tree), +0.027 (global route)
      - 20 (1 at the first route)
-     - 59,021 after the first iteration, 782 after the eleventh
+     - 59,021 after the first iteration, 413 after the thirteenth
      - 53,123, 972,938 after detailed placement; 58,697, 1,101,232 at global route
      - ``011_sixth_pass.rst``
    * - sixth pass trial, weight banks' read registers free too
@@ -482,7 +482,7 @@ before the clock tree, with no timing read.
      - not read
      - ``011_sixth_pass.rst``
    * - seventh pass trial, synthesis mapped for delay
-     - the commit that follows c81091f (``flow/synth.tcl``)
+     - 5863516 (the placement script as run lacks one blank line)
      - global route
      - -0.417 (detailed placement), +0.017 (tree), -0.273 (global route)
      - -2.9, 0.0, -1.7

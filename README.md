@@ -8,56 +8,58 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Fifth pass: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine](runs/xtc_layout.png)
+![Sixth pass: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine, the subtractor beside its delay line](runs/xtc_layout.png)
 
-The picture is the fifth pass at global routing (`flow/render_layout.py` on a
-DEF of its `global_route.odb`, scripts of 2966a17): macros outlined and named,
+The picture is the sixth pass at global routing (`flow/render_layout.py` on a
+DEF of its `global_route.odb`, scripts of 86b5926): macros outlined and named,
 standard cells coloured by unit (cells without a unit in their name take the
 unit of most of their neighbours), no routing or fill. The congestion map of
 the same run's first global route is `runs/congestion.png`.
 
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
-electrical (`runs/007_second_pass.rst`, `signoff/pending`). The third and
-fourth passes reached global routes whose detailed routes did not converge
-(`runs/008_third_pass.rst`, `runs/009_fourth_pass.rst`). The fifth pass
-(2966a17, `runs/010_fifth_pass.rst`) gives channel B 448 um instead of 370,
-fences the spine units below it, places at a density of 0.52, strips the
-setup repair's chains of single buffers after every repair and runs the bin
-processor's separators on prefix adders. Its global route ends with an
-overflow of 12 and setup at -1.467 ns (-2.909 on the fourth pass), and its
-detailed route falls much faster than the fourth pass's: 59,641, 20,050,
-19,376, 4,983, 2,804, 2,130, 1,662, 1,490, 1,061 and 958 violations after
-iterations 0 to 9. The router was stopped in its eleventh iteration, so
-this pass has no GDS and no sign-off run yet. The hand-off views in `views/` are
-those of the second pass, the best routed database so far.
+electrical (`runs/007_second_pass.rst`, `signoff/pending`). The passes since
+then reached global routes whose detailed routes did not finish in their
+sessions. The sixth pass (86b5926, `runs/011_sixth_pass.rst`) gives the
+subtractor's queues a registered head, leaves the weight banks' write data
+registers to the placer, fences the subtractor beside its delay line and
+legalizes the global route's repair before the next session sizes on it. Its
+global route ends at -0.514 ns of setup (TNS -34.4; the fifth pass -1.467,
+TNS -85.7) with an overflow of 20, and its detailed route fell from 59,021
+violations to 413 in thirteen iterations before it was stopped (the late
+iterations take 17 to 35 minutes each). The scripts at the head of this
+repository (5863516) also map synthesis for delay instead of area
+(`runs/012_synthesis_mapping.rst`): a run of them through the global route
+ends at -0.273 ns (TNS -1.7, 27 violating endpoints) and meets setup after
+the clock tree, but it has not been routed. No pass after the second has a
+GDS, so the hand-off views in `views/` are still the second pass's.
 
 ## Targets and results
 
 Each figure names its run. "Second pass" is the scripts of 99e3aee through
 routing, fill and a full sign-off run; "third pass" is the scripts of fe2d470
-through global routing (`NUM_THREADS=8`); "fifth pass" is the scripts of
-2966a17 from synthesis through global routing and into detailed routing
-(`NUM_THREADS=7` to the clock tree, 14 after; the committed placement and
-floorplan scripts differ from those run only in comments and a fence offset
-of zero that was written out).
+through global routing (`NUM_THREADS=8`); "sixth pass" is the scripts of
+86b5926 from synthesis through global routing and into detailed routing
+(`NUM_THREADS=4` to the global route, 11 after); "seventh trial" is the
+scripts of 5863516 from synthesis through global routing (`NUM_THREADS=4`;
+the placement script as run lacks one blank line).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
-| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 2966a17 |
-| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 2966a17 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` in CI | 2966a17 |
-| Utilization at the scanned netlist | 53% | 52.98% (51.45% with ties shared on the third pass) | `make place`, fifth pass | 2966a17 |
+| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 5863516 |
+| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 5863516 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` in CI | 5863516 |
+| Utilization at the scanned netlist | 53% +/- 1 | 53.10% on the sixth pass, 53.81% on the seventh trial (its synthesis maps for delay) | `make place` | 86b5926, 5863516 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 52,776 after detailed placement, 58,937 at global route (54.17% and 58.33% utilization) | `make global_route`, fifth pass | 2966a17 |
-| Global routing overflow | 0 | 12 at the end of the stage, 7 at its first route (fourth pass 177) | `make global_route`, fifth pass | 2966a17 |
-| Detailed routing violations | 0 | 59,641 after the first iteration, 958 after the tenth, still falling when stopped (fourth pass 34,631 after the third) | `make detail_route`, fifth pass | 2966a17 |
-| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.689 / -0.737 / +15.850 ns (third pass -1.874 / -1.911 / +15.20) | `make cts`, fifth pass | 2966a17 |
-| Hold after the clock tree, func / mbist / shift (fast) | met | +0.040 / +0.051 / +0.050 ns | `make cts`, fifth pass | 2966a17 |
-| Setup and hold after the global route's repair, func | met | -1.467 ns (TNS -85.7), -0.057 ns (fourth pass -2.909 ns, TNS -323.5, -0.106) | `make global_route`, fifth pass | 2966a17 |
-| SRAM clock advance, slow | about 0.9 ns | 0.67 to 1.02 ns over the 13 macros | `make cts`, fifth pass | 2966a17 |
-| Scan chains | 8, balanced within one flop | 8 of 988 or 989 (7,909 flops), 18 lock-up latches (48 on the third pass) | `make scan_stitch`, fifth pass | 2966a17 |
+| Cells as placed | about 31,000 (corrected in the specification) | 53,123 after detailed placement, 58,697 at global route (54.34% and 58.21% utilization); 65,691 at the seventh trial's global route | `make global_route`, sixth pass | 86b5926 |
+| Global routing overflow | 0 | 20 at the end of the stage, 1 at its first route (seventh trial 19 and 15) | `make global_route`, sixth pass | 86b5926 |
+| Detailed routing violations | 0 | 59,021 after the first iteration, 413 after the thirteenth, stopped (fifth pass 958 after the tenth) | `make detail_route`, sixth pass | 86b5926 |
+| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.209 / -0.246 / +15.778 ns; seventh trial +0.017 / -0.001 / +16.413 ns | `make cts`, sixth pass and seventh trial | 86b5926, 5863516 |
+| Hold after the clock tree, func / mbist / shift (fast) | met | +0.029 / +0.050 / +0.049 ns | `make cts`, sixth pass | 86b5926 |
+| Setup and hold after the global route's repair, func | met | -0.514 ns (TNS -34.4), +0.027 ns (fifth pass -1.467 ns, TNS -85.7); seventh trial -0.273 ns (TNS -1.7), +0.028 ns | `make global_route`, sixth pass and seventh trial | 86b5926, 5863516 |
+| SRAM clock advance, slow | about 0.9 ns | 0.54 to 1.22 ns over the 13 macros | `make cts`, sixth pass | 86b5926 |
+| Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 18 lock-up latches (10 on the seventh trial) | `make scan_stitch`, sixth pass | 86b5926 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
 | Setup, slow corner, func / mbist / shift | met | -0.664 / -0.664 / +14.65 ns | sign-off `slack`, second pass | 99e3aee |
 | Hold, func and mbist / shift, slow, typical, fast | met | +0.093, +0.044, +0.008 / -0.602, -0.558, -0.476 ns | sign-off `slack`, second pass | 99e3aee |
@@ -78,47 +80,55 @@ the repository.
 
 Closed: the specification with its floorplan, clocking and corrected size,
 the interface description, the design review table (L1 to L15 from the second
-pass, L16 to L18 from the fourth, L19 to L22 from the fifth), the bit-exact
-model and its tests, the full RTL at size, frozen at 92d3ad3 with its outline
-and changed since only in the separator's adders (L19), the self-checking
-testbench (bench, coverage and mutants pass in `signoff`), constraints for
-`func`, `mbist` and `shift`, and the flow from synthesis to a filled GDS. The
-third pass gave the flow unit fences by band, band buffers for nets that
-still cross a macro row, a clock tree built band by band with entry buffers
-on both clocks, the ring node gathered at its pins, lock-up latches between
-the clock trees, shared tie cells, read capture registers at the spine end of
-the banks, antenna repair on routed wires, an ECO stage in the chain (its
-extraction in a session of its own), fill kept away from signal wires, and
-the hand-off views with their own checks. The fourth pass derates Metal2 and
-Metal4 by 0.3 and 0 at global routing, repairs once and routes again from
+pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
+the sixth), the bit-exact model and its tests, the full RTL at size, frozen at
+92d3ad3 with its outline and changed since only in the separator's adders
+(L19) and the subtractor's queue heads (L22, proven equal by `make proof`),
+the self-checking testbench (bench, coverage and mutants pass in `signoff`),
+constraints for `func`, `mbist` and `shift`, and the flow from synthesis to a
+filled GDS. The third pass gave the flow unit fences by band, band buffers for
+nets that still cross a macro row, a clock tree built band by band with entry
+buffers on both clocks, the ring node gathered at its pins, lock-up latches
+between the clock trees, shared tie cells, read capture registers at the spine
+end of the banks, antenna repair on routed wires, an ECO stage in the chain
+(its extraction in a session of its own), fill kept away from signal wires,
+and the hand-off views with their own checks. The fourth pass derates Metal2
+and Metal4 by 0.3 and 0 at global routing, repairs once and routes again from
 scratch, and repairs antennas with diodes before another new route (L16). The
 fifth pass gives channel B room and fences the spine units (L21), and strips
-rebuffer chains after every setup repair (L20).
+rebuffer chains after every setup repair (L20). The sixth legalizes the
+global route's repair in its own stage (L23) and frees the weight banks'
+write data registers (L24). Synthesis now maps for delay (L25), and the
+mirrored 118.78 um macros stand on the track grid (L26).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Detailed routing: the fifth pass's router falls steadily but could not
-  finish, with the chain after it, before this landing, and was stopped (958
-  violations after ten iterations of 5 to 14 minutes at 14 threads). Its violation report is
-  written only at the end, so where the last ones lie is not known yet. The
-  next step is the whole router run, then the antenna rounds, the ECO, the
-  GDS and a full sign-off run on that database.
-- Setup: -1.467 ns at the end of the fifth pass's global route. The worst
-  endpoints are the subtractor (-1.47 ns, 40 endpoints: the queue heads'
-  difference and saturation, with its capture register clocked 0.42 ns
-  before its launch; a prefix adder there made it worse, L22), WB0's write
-  data (-1.05 ns, the weight update's step and sum) and the lanes (-0.64
-  ns). The band split after the global route's repair costs about 0.65 ns
-  (-0.635 before it, -1.28 after), nearly all of it on the subtractor, whose
-  paths lose 0.95 ns there (`runs/010_fifth_pass.rst`). -0.664 ns at the
-  second pass's sign-off, where the ECO stage repaired it to
-  -0.253 ns on extracted parasitics.
+- Detailed routing: the sixth pass's router fell from 59,021 violations to
+  413 in thirteen iterations and was stopped in its fourteenth, since its
+  late iterations take 17 to 35 minutes each at 11 threads and the chain
+  after it would not have finished before this landing. Its violation report
+  is written only at the end, so where the last violations lie is not known.
+  400 SRAM pins of the mirrored 118.78 um macros were off the routing grid
+  (L26, fixed in the floorplan since); whether the tail lay there is not
+  known.
+  The next step is the whole router run on the head's flow (synthesis mapped
+  for delay), then the antenna rounds, the ECO, the GDS and a full sign-off
+  run on that database.
+- Setup: -0.514 ns at the end of the sixth pass's global route, in the
+  weight banks' write data (WB0 -0.51 ns, WB1 -0.48), the lanes (-0.47) and
+  the crossbar (-0.35). The weight update's add still lies along WB0's pin
+  row, now following its read registers (L24). With synthesis mapped for
+  delay the global route ends at -0.273 ns with 27 violating endpoints,
+  butterfly 0's sums (-0.27 ns, 21 endpoints) and one framer register
+  (-0.24 ns). -0.664 ns at the second pass's sign-off, where the ECO stage
+  repaired it to -0.253 ns on extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
   GDS of a later pass exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
   antenna nets, 612 router violations. The fixes for shift hold (lock-up
-  latches, +0.050 ns after the fifth pass's tree), the ring clock and the
-  antennas are in the flow but unproven at sign-off.
+  latches, +0.049 ns after the sixth pass's tree), the ring clock and the
+  antennas are in the flow but unproven at sign-off. The ECO stage's setup
+  repair without new buffers has not run yet.
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
@@ -128,7 +138,7 @@ Open, each with its figure in `signoff/pending` or above:
   (integration notes, section on fill and timing).
 - The `rtl` check rests on random cycles for 415 compare points behind 32
   constant aux-queue bits (`[[retimed]]` in `signoff/xtc.toml`).
-- Mutant survivors: seven, each with its reason in `tb/README.md`.
+- Mutant survivors: seven (0, 6, 11, 95, 100, 102 and 110), each with its reason in `tb/README.md`.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
@@ -153,6 +163,7 @@ ports, resets, the register ring, MBIST, scan and the open items.
 | Command | What it does |
 |---|---|
 | `make test` | builds the testbench with Verilator and runs its twelve runs; ends with `N passed, N failed` |
+| `make proof` | SBY proof that the subtractor's registered queue heads equal the selected ones (about 80 s) |
 | `python3 model/test_model.py` | checks of the reference model (add `--long`, `--adapt N`, `--tail N` for the long runs) |
 | `make` | synthesis, floorplan, scan replacement, grid, global placement, scan stitching, spares and detailed placement into `build/flow/` |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the back-end stages, each from the checkpoint before it (`DETAIL_ROUTE_ITERATIONS=N` bounds the router) |
@@ -170,7 +181,7 @@ ports, resets, the register ring, MBIST, scan and the open items.
 The test command of this repository is `make test`.
 
 Tools: `signoff` (the project's sign-off command, installed on the machine),
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its
+Yosys with `read_slang`, SBY with ABC, OpenROAD, Verilator, Icarus Verilog, KLayout with its
 Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 `.ci/run` installs the Debian packages among them.
 
@@ -181,7 +192,7 @@ Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `doc/` | specification, interface description, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `xtc.sv` is the top |
 | `model/` | bit-exact reference model, schedule model, their tests, the testbench case generator and the twiddle ROM generator |
-| `tb/` | top-level testbench, its runner and the MBIST fault runner |
+| `tb/` | top-level testbench, its runner, the MBIST fault runner and the queue head proof (`tb/formal/`) |
 | `tests/cases/` | generated testbench cases (`model/gen_cases.py`) |
 | `tests/faults/` | deliberate bad inputs for the project's own checks |
 | `constraints/` | one SDC per mode |
