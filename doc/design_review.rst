@@ -407,7 +407,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
        delay mapper ``map`` at 4.0 ns with ABC's buffering and sizing (3.1%
        more cell area, 53.82% at the scanned netlist). At the global route
        of a trial with the sixth pass's flow: -0.273 ns, TNS -1.7, 27
-       violating endpoints (-0.514, -34.4 and 156 without).
+       violating endpoints (-0.514, -34.4 and 156 without). The run of the
+       head's scripts, which also move three macros by 0.08 um (L26), ended
+       at -0.899 ns, so the gain is not yet separated from run-to-run
+       spread.
      - ``runs/012_synthesis_mapping.rst``; not yet routed.
    * - L26
      - The router found 400 signal pins of SA, SE and the delay line off the

@@ -133,4 +133,44 @@ At the global route the worst endpoints are butterfly 0's sums (-0.27 ns, 21
 endpoints) and one framer register (-0.24 ns). The weight banks, the lanes
 and the subtractor have no violating endpoint. This run was not routed in
 detail: it came after the sixth pass had started its detailed route, and
-routing it as well did not fit in the session. The next pass starts from it.
+routing it as well did not fit in the session.
+
+The head's scripts (7c339d1) add one floorplan change to this run: the three
+mirrored 118.78 um macros stand 0.08 um higher, so that their pins meet a
+Metal3 track (review finding L26). Run through the global route in the same
+way, they gave a much worse result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Trial (5863516)
+     - Head (7c339d1)
+   * - detailed placement, setup (TNS)
+     - -0.417 ns (-2.9)
+     - -0.514 ns (-4.5)
+   * - clock tree, func / mbist setup
+     - +0.017 / -0.001 ns
+     - -0.062 / -0.074 ns
+   * - global route, setup (TNS) / hold
+     - -0.273 ns (-1.7) / +0.028
+     - -0.899 ns (-25.3) / -0.292
+   * - overflow, first route / end of stage
+     - 15 / 19
+     - 28 / 137
+   * - violating endpoints at the global route
+     - 27
+     - 120
+   * - lock-up latches
+     - 10
+     - 14
+
+On the head's run the engine in the spine holds the worst endpoints
+(butterflies -0.90 ns, 60 endpoints; aux arbiter -0.76; crossbar -0.65), and
+the second session's hold repair inserted no buffer (``RSZ-0064``, 246
+endpoints at -0.235 ns, scan inputs of the crossbar's twiddle registers
+among them). A shift of 0.08 um in three macros changes the placement
+enough to move the global route's result by 0.6 ns, so a single run at this
+stage does not separate two settings by less than that. Neither run has been
+routed in detail, and the cause of the head run's overflow and failed hold
+repair has not been read yet.

@@ -501,3 +501,13 @@ before the clock tree, with no timing read.
      - not run
      - 60,591, 1,005,929 after detailed placement; 66,239, 1,136,400 at global route
      - ``012_synthesis_mapping.rst``
+   * - seventh pass, head's scripts
+     - 7c339d1
+     - global route
+     - -0.514 (detailed placement), -0.062 (tree), -0.899 (global route)
+     - -4.5, -0.1, -25.3
+     - +0.036 (tree), -0.292 (global route)
+     - 137 (28 at the first route)
+     - not run
+     - 60,576, 1,004,247 after detailed placement; 66,227, 1,136,890 at global route
+     - ``012_synthesis_mapping.rst``

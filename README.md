@@ -27,11 +27,13 @@ legalizes the global route's repair before the next session sizes on it. Its
 global route ends at -0.514 ns of setup (TNS -34.4; the fifth pass -1.467,
 TNS -85.7) with an overflow of 20, and its detailed route fell from 59,021
 violations to 413 in thirteen iterations before it was stopped (the late
-iterations take 17 to 35 minutes each). The scripts at the head of this
-repository (5863516) also map synthesis for delay instead of area
-(`runs/012_synthesis_mapping.rst`): a run of them through the global route
-ends at -0.273 ns (TNS -1.7, 27 violating endpoints) and meets setup after
-the clock tree, but it has not been routed. No pass after the second has a
+iterations take 17 to 35 minutes each). Synthesis now maps for delay
+instead of area (5863516, `runs/012_synthesis_mapping.rst`): a run of it
+through the global route ends at -0.273 ns (TNS -1.7, 27 violating
+endpoints). The head's scripts (7c339d1) also move three mirrored macros up
+0.08 um onto the track grid, and their run to the global route ended at
+-0.899 ns with an overflow of 137, so one run at that stage does not yet
+separate the two. Neither has been routed. No pass after the second has a
 GDS, so the hand-off views in `views/` are still the second pass's.
 
 ## Targets and results
@@ -42,7 +44,8 @@ through global routing (`NUM_THREADS=8`); "sixth pass" is the scripts of
 86b5926 from synthesis through global routing and into detailed routing
 (`NUM_THREADS=4` to the global route, 11 after); "seventh trial" is the
 scripts of 5863516 from synthesis through global routing (`NUM_THREADS=4`;
-the placement script as run lacks one blank line).
+the placement script as run lacks one blank line); "head" is the scripts of
+7c339d1 through global routing (`NUM_THREADS=4`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -53,11 +56,11 @@ the placement script as run lacks one blank line).
 | Utilization at the scanned netlist | 53% +/- 1 | 53.10% on the sixth pass, 53.81% on the seventh trial (its synthesis maps for delay) | `make place` | 86b5926, 5863516 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 53,123 after detailed placement, 58,697 at global route (54.34% and 58.21% utilization); 65,691 at the seventh trial's global route | `make global_route`, sixth pass | 86b5926 |
-| Global routing overflow | 0 | 20 at the end of the stage, 1 at its first route (seventh trial 19 and 15) | `make global_route`, sixth pass | 86b5926 |
+| Global routing overflow | 0 | 20 at the end of the stage, 1 at its first route (seventh trial 19 and 15, head 137 and 28) | `make global_route`, sixth pass | 86b5926 |
 | Detailed routing violations | 0 | 59,021 after the first iteration, 413 after the thirteenth, stopped (fifth pass 958 after the tenth) | `make detail_route`, sixth pass | 86b5926 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.209 / -0.246 / +15.778 ns; seventh trial +0.017 / -0.001 / +16.413 ns | `make cts`, sixth pass and seventh trial | 86b5926, 5863516 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.029 / +0.050 / +0.049 ns | `make cts`, sixth pass | 86b5926 |
-| Setup and hold after the global route's repair, func | met | -0.514 ns (TNS -34.4), +0.027 ns (fifth pass -1.467 ns, TNS -85.7); seventh trial -0.273 ns (TNS -1.7), +0.028 ns | `make global_route`, sixth pass and seventh trial | 86b5926, 5863516 |
+| Setup and hold after the global route's repair, func | met | -0.514 ns (TNS -34.4), +0.027 ns (fifth pass -1.467 ns, TNS -85.7); seventh trial -0.273 ns (TNS -1.7), +0.028 ns; head -0.899 ns (TNS -25.3), -0.292 ns | `make global_route`, sixth pass, seventh trial, head | 86b5926, 5863516, 7c339d1 |
 | SRAM clock advance, slow | about 0.9 ns | 0.54 to 1.22 ns over the 13 macros | `make cts`, sixth pass | 86b5926 |
 | Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 18 lock-up latches (10 on the seventh trial) | `make scan_stitch`, sixth pass | 86b5926 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
@@ -118,9 +121,12 @@ Open, each with its figure in `signoff/pending` or above:
   weight banks' write data (WB0 -0.51 ns, WB1 -0.48), the lanes (-0.47) and
   the crossbar (-0.35). The weight update's add still lies along WB0's pin
   row, now following its read registers (L24). With synthesis mapped for
-  delay the global route ends at -0.273 ns with 27 violating endpoints,
+  delay the global route ended at -0.273 ns with 27 violating endpoints,
   butterfly 0's sums (-0.27 ns, 21 endpoints) and one framer register
-  (-0.24 ns). -0.664 ns at the second pass's sign-off, where the ECO stage
+  (-0.24 ns). The head's run, whose only other change moves three macros by
+  0.08 um, ended at -0.899 ns in the engine (butterflies, aux arbiter,
+  crossbar), with hold at -0.292 ns after a hold repair that inserted no
+  buffer and an overflow of 137; that run is not read yet. -0.664 ns at the second pass's sign-off, where the ECO stage
   repaired it to -0.253 ns on extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
