@@ -31,6 +31,7 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {$is_weight_bank && [string match A_DIN* [[$iterm getMTerm] getName]]} continue
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     foreach other [$net getITerms] {
@@ -39,8 +40,6 @@ foreach macro [$block getInsts] {
       set other_pin [[$other getMTerm] getName]
       if {$other_pin eq "D" && [$iterm isOutputSignal] && $is_bank} {
         dict set read_registers $inst $pin_x
-      } elseif {$is_weight_bank && [string match A_DIN* [[$iterm getMTerm] getName]]} {
-        continue
       } elseif {($other_pin eq "D" && [$iterm isOutputSignal]) || ($other_pin eq "Q" && [$iterm isInputSignal])} {
         if {![dict exists $registers $inst]} {
           dict set registers $inst $pin_x
