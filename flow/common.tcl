@@ -333,11 +333,15 @@ proc point_band {rows x y} {
 # Each group of a net's loads in one band of a macro column gets a buffer in the spine beside that
 # band, so that the route between bands runs in the spine. Where the driver itself sits in a column,
 # one more buffer in the spine beside the driver's band takes every load outside that band. A point
-# in the spine counts in the band beside it, read in the east column, which has no delay line.
+# in the spine counts in the band beside it, read in the east column, which has no delay line. So
+# does a point in a channel within 150 um of the spine, because its route steps into the spine
+# without passing a macro row. The bank capture registers stand there, and with the scripts of
+# 7c339d1 their buffers filled the spine's corners beside TB2 and TB3 (9% of the row area there).
 proc split_band_crossings {label {with_clocks 0}} {
   set block [ord::get_db_block]
   set rows [macro_rows]
   set halo [ord::microns_to_dbu 15.0]
+  set reach [ord::microns_to_dbu 150.0]
   lassign [spine_edges $rows] west_edge east_edge
   set east_probe [expr {$east_edge + 1}]
   set half_spine [expr {max(1, ($east_edge - $west_edge) / 2 - 2 * $halo)}]
@@ -357,7 +361,7 @@ proc split_band_crossings {label {with_clocks 0}} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set band [point_band $rows $x $y]
-      set in_spine [expr {$band < 0}]
+      set in_spine [expr {$band < 0 || ($x > $west_edge - $reach && $x < $east_edge + $reach)}]
       if {$in_spine} {
         set band [point_band $rows $east_probe $y]
       }
