@@ -14,7 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -spacing 31.8 -offset 12.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Every rail meets every TopMetal1 strap through a via stack. Across the full strap width (14 cuts a
+# level) each stack closed 12 Metal2 and 12 Metal4 tracks, 84 um of the spine's 506 um, and the
+# spine overflowed at the global route. Two cuts a level (42 ohm a stack) carry a rail's share of
+# the current, some 20 uA a stack at the workload, for an estimated drop of about a millivolt, and
+# leave those tracks free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
 # The macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns over their full height. Metal5 straps
