@@ -433,12 +433,20 @@ covers it. Bench runs are named by their ``+test=`` argument.
        11 threads busy. The cells there stand at a mean of 87% of the row
        area at the global route (the neck 50%), because the C1 and C2
        fences, taken by their bounding boxes, overlap the spine's fence and
-       the placer fills the overlap for both.
+       the placer fills the overlap for both. The routing resources of those
+       corners were 95% used at the global route whatever the placement.
      - high
-     - Open. Fencing C1 and C2 by side removed the overlap (53% and 45% at
-       global placement) but split the engine across the spine and took the
-       global route's overflow from 28 to 1,268. One fence over C1, the neck
-       and C2 let the placer put cells on the neck's macros, and with
-       blockages over them it diverged. A second placement without fences
-       from the fenced positions ended at -42.5 ns. None was adopted.
-     - ``runs/013_head_detailed_route.rst``.
+     - Two changes. A channel point within 150 um of the spine counts as a
+       spine point for the band buffers, so the capture registers' outputs
+       no longer get a trunk buffer each (1,024 band buffers down to 386,
+       setup at the global route -0.899 to -0.387 ns). The power grid's via
+       stacks from the rails to TopMetal1 keep two cuts a level instead of
+       spanning the 6 um strap, which gives back 12 Metal2 and 12 Metal4
+       tracks under each strap (overflow 46 to 0). With both, the router
+       reached zero violations in 28 iterations. The fence overlap itself
+       stays: one placement in regions that do not overlap evened the rows
+       but lengthened the wires by 12% and lost setup (-0.928 ns), and the
+       earlier trials (fences by side, one engine fence, a placement without
+       fences that let the units leave their bands) were not adopted either.
+     - ``runs/013_head_detailed_route.rst``,
+       ``runs/014_band_crossings_and_regions.rst``.

@@ -220,9 +220,14 @@ So a fence must not contain a macro, and this trial was dropped too.
 A third trial kept the fences for the first global placement and then ran
 a second one without fences from its positions
 (``global_placement -skip_initial_place``), so that the spreading would
-see every cell at once. ``-incremental`` skipped every instance as placed,
-and the run from the fenced positions ended at -42.5 ns of setup at the
-placement checkpoint, so it was stopped there.
+see every cell at once. ``-incremental`` skipped every instance as placed.
+The run from the fenced positions ended at -42.5 ns of setup at the
+placement checkpoint, which is no loss, because that checkpoint drops the
+placer's buffers and the head shows -41.5 ns there. It was stopped for
+another reason, read on its placement afterwards
+(``014_band_crossings_and_regions.rst``): without fences the units left
+their bands, about 41,000 um2 of C1's units for C2's rows and 29,600 um2
+of channel B's units for the spine part of C1.
 
 Not run
 -------

@@ -551,3 +551,53 @@ before the clock tree, with no timing read.
      - not run
      - not read
      - ``013_head_detailed_route.rst``
+   * - butterflies in the spine fence (``build_s9a``)
+     - 21f0556 with both butterflies in the spine's fence, uncommitted
+     - global placement
+     - -40.719 (global placement)
+     - -37,026
+     - -0.289 (global placement)
+     - not run
+     - not run
+     - 59,178, 955,349
+     - ``014_band_crossings_and_regions.rst``
+   * - band rule on the seventh pass's placement (``build_s9c``)
+     - 556f155 from 7c339d1's placement
+     - detailed routing, stopped in iteration 9
+     - -0.387 (global route)
+     - -7.0
+     - +0.010 (global route)
+     - 46 (34 at the first route)
+     - 1,241 after iteration 8
+     - 65,061, 1,117,875
+     - ``014_band_crossings_and_regions.rst``
+   * - regions that do not overlap (``build_s9b``)
+     - 556f155 with a second global placement in nine regions, uncommitted
+     - detailed routing, stopped in iteration 1
+     - -0.928 (global route)
+     - -14.0
+     - +0.028 (global route)
+     - 82 (97 at the first route)
+     - 56,937 after iteration 0
+     - 66,207, 1,135,595
+     - ``014_band_crossings_and_regions.rst``
+   * - narrow via stacks (``build_s9d``)
+     - 2c4dd45
+     - detailed routing, in its first antenna round
+     - -0.633 (global route)
+     - -5.2
+     - +0.011 (global route)
+     - 0 (0 at the first route)
+     - 0 after iteration 28, before the antenna rounds
+     - 64,769, 1,111,728
+     - ``014_band_crossings_and_regions.rst``
+   * - group buffers spread (``build_s9e``)
+     - 2c4dd45 with the load group buffers spread, uncommitted
+     - detailed routing, stopped after iteration 0
+     - -0.124 (global route)
+     - -0.70
+     - +0.031 (global route)
+     - 0 (0 at the first route)
+     - 62,565 after iteration 0
+     - 64,849, 1,112,456
+     - ``014_band_crossings_and_regions.rst``

@@ -8,36 +8,30 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Head's global route: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine packed into the spine beside C1 and C2](runs/xtc_layout.png)
+![Global route of build_s9d: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2](runs/xtc_layout.png)
 
-The picture is the head's global route, the database that was routed in
-detail (`flow/render_layout.py` on a DEF of its `global_route.odb`, scripts
-of 7c339d1): macros outlined and named, standard cells coloured by unit
-(cells without a unit in their name take the unit of most of their
-neighbours), no routing or fill. The engine's cells crowd the spine beside
-C1 and C2, where the router's violations lie (L27). The congestion map of
-the same run's first global route is `runs/congestion_head.png` (written by
-the global route stage with `flow/congestion_map.py`); `runs/congestion.png`
-is the sixth pass's.
+The picture is the global route of the latest pass, the database that was
+then routed in detail to zero violations (`flow/render_layout.py` on a DEF
+of its `global_route.odb`, scripts of 2c4dd45): macros outlined and named,
+standard cells coloured by unit (cells without a unit in their name take the
+unit of most of their neighbours), no routing or fill. The congestion map of
+the same run's first global route is `runs/congestion.png` (written by the
+global route stage with `flow/congestion_map.py`).
 
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
-electrical (`runs/007_second_pass.rst`, `signoff/pending`). No pass since then
-has a routed database. The latest, the head's global route (7c339d1, setup
--0.899 ns, overflow 137), was routed in detail with the scripts of cbaa2d0
-and did not converge: 62,686 violations after the first iteration, 5,095
-after the ninth and 4,475 after the tenth, when it was stopped
-(`runs/013_head_detailed_route.rst`). Nine in ten of those after the
-ninth lie in the spine just above the TB2 and TB3 rows, where the cells
-stand at a mean of 87% of the row area at the global route. The
-cause is in the placement (design review L27, open): the fences of channels
-C1 and C2 overlap the spine's, and the placer fills the overlap for both.
-A trial that fenced the channels by side removed the overlap but split the
-engine across the spine (overflow 1,268), and was not adopted. The sixth
-pass (86b5926, `runs/011_sixth_pass.rst`) and the seventh trial (5863516,
-`runs/012_synthesis_mapping.rst`, setup -0.273 ns at the global route) came
-before. No pass after the second has a GDS, so the hand-off views in
-`views/` are still the second pass's.
+electrical (`runs/007_second_pass.rst`, `signoff/pending`). The latest pass
+(scripts of 2c4dd45 from the power grid on, `runs/014_band_crossings_and_regions.rst`)
+is the first since then whose router converged: zero violations after 28
+iterations, from a global route with no overflow and setup at -0.633 ns
+(TNS -5.2). Two changes made that possible (design review L27). The band
+buffers now treat a channel point within 150 um of the spine as a spine
+point, so the capture registers no longer get a buffer on every output
+(556f155), and the power grid's via stacks from the rails to TopMetal1 keep
+two cuts a level instead of closing 12 Metal2 and 12 Metal4 tracks under
+every strap (2c4dd45). Its antenna rounds, the ECO, the GDS and a sign-off
+run have not been completed, so the hand-off views in `views/` are still the
+second pass's.
 
 ## Targets and results
 
@@ -47,10 +41,13 @@ through global routing (`NUM_THREADS=8`); "sixth pass" is the scripts of
 86b5926 from synthesis through global routing and into detailed routing
 (`NUM_THREADS=4` to the global route, 11 after); "seventh trial" is the
 scripts of 5863516 from synthesis through global routing (`NUM_THREADS=4`;
-the placement script as run lacks one blank line); "head" is the scripts of
-7c339d1 through global routing (`NUM_THREADS=4`), and "head's route" is
-its global route routed in detail with the scripts of cbaa2d0
-(`NUM_THREADS=11`).
+the placement script as run lacks one blank line); "seventh pass" is the
+scripts of 7c339d1 through global routing (`NUM_THREADS=4`), and "seventh
+pass's route" is its global route routed in detail with the scripts of
+cbaa2d0 (`NUM_THREADS=11`); "eighth pass" is the scripts of 2c4dd45 from the
+power grid through detailed routing, on the seventh pass's synthesis,
+floorplan and scan replacement, whose scripts are unchanged
+(`NUM_THREADS=6` to the global route, 14 for the router).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -60,12 +57,12 @@ its global route routed in detail with the scripts of cbaa2d0
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` in CI | 5863516 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.10% on the sixth pass, 53.81% on the seventh trial (its synthesis maps for delay) | `make place` | 86b5926, 5863516 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 53,123 after detailed placement, 58,697 at global route (54.34% and 58.21% utilization); 65,691 at the seventh trial's global route | `make global_route`, sixth pass | 86b5926 |
-| Global routing overflow | 0 | 20 at the end of the stage, 1 at its first route (seventh trial 19 and 15, head 137 and 28) | `make global_route`, sixth pass | 86b5926 |
-| Detailed routing violations | 0 | head: 62,686 after the first iteration, 5,095 after the ninth, 4,475 after the tenth, stopped (sixth pass 59,021 and 413 after the thirteenth, stopped) | `make detail_route`, head's route and sixth pass | cbaa2d0 on 7c339d1, 86b5926 |
-| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | -0.209 / -0.246 / +15.778 ns; seventh trial +0.017 / -0.001 / +16.413 ns | `make cts`, sixth pass and seventh trial | 86b5926, 5863516 |
-| Hold after the clock tree, func / mbist / shift (fast) | met | +0.029 / +0.050 / +0.049 ns | `make cts`, sixth pass | 86b5926 |
-| Setup and hold after the global route's repair, func | met | -0.514 ns (TNS -34.4), +0.027 ns (fifth pass -1.467 ns, TNS -85.7); seventh trial -0.273 ns (TNS -1.7), +0.028 ns; head -0.899 ns (TNS -25.3), -0.292 ns | `make global_route`, sixth pass, seventh trial, head | 86b5926, 5863516, 7c339d1 |
+| Cells as placed | about 31,000 (corrected in the specification) | 59,837 after detailed placement, 64,769 at global route (54.97% and 58.53% utilization); sixth pass 53,123 and 58,697 | `make global_route`, eighth and sixth pass | 2c4dd45, 86b5926 |
+| Global routing overflow | 0 | 0 at the end of the stage and at its first route (seventh pass 137 and 28) | `make global_route`, eighth pass | 2c4dd45 |
+| Detailed routing violations | 0 | 0 after 28 iterations, 62,517 after the first (seventh pass's route 5,095 after the ninth, stopped) | `make detail_route`, eighth pass, before its antenna rounds | 2c4dd45 |
+| Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
+| Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
+| Setup and hold after the global route's repair, func | met | -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns; sixth pass -0.514 ns (TNS -34.4), +0.027 ns | `make global_route`, eighth, seventh and sixth pass | 2c4dd45, 7c339d1, 86b5926 |
 | SRAM clock advance, slow | about 0.9 ns | 0.54 to 1.22 ns over the 13 macros | `make cts`, sixth pass | 86b5926 |
 | Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 18 lock-up latches (10 on the seventh trial) | `make scan_stitch`, sixth pass | 86b5926 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
@@ -89,7 +86,7 @@ the repository.
 Closed: the specification with its floorplan, clocking and corrected size,
 the interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
-the sixth), the bit-exact model and its tests, the full RTL at size, frozen at
+the sixth, L27 from the seventh), the bit-exact model and its tests, the full RTL at size, frozen at
 92d3ad3 with its outline and changed since only in the separator's adders
 (L19) and the subtractor's queue heads (L22, proven equal by `make proof`),
 the self-checking testbench (bench, coverage and mutants pass in `signoff`),
@@ -107,30 +104,36 @@ fifth pass gives channel B room and fences the spine units (L21), and strips
 rebuffer chains after every setup repair (L20). The sixth legalizes the
 global route's repair in its own stage (L23) and frees the weight banks'
 write data registers (L24). Synthesis now maps for delay (L25), and the
-mirrored 118.78 um macros stand on the track grid (L26); the head's route
-found no pin off the grid. The router writes a violation report every
-fourth iteration, and the ECO repairs in each mode in turn.
+mirrored 118.78 um macros stand on the track grid (L26); the seventh pass's
+route found no pin off the grid. The router writes a violation report every
+fourth iteration, and the ECO repairs in each mode in turn. The eighth pass
+gives no band buffer to a channel point beside the spine and keeps the power
+grid's via stacks to two cuts a level (L27), and its router reached zero
+violations.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- Detailed routing (L27): the head's route did not converge, 5,095
-  violations after nine iterations (4,475 after ten), 4,331 of them in the
-  spine within 50 um above the TB2 and TB3 rows, with only 2 to 3 of 11 threads busy in the
-  late iterations. The cells there stand at a mean of 87% of the row area at
-  the global route, because the C1 and C2 fences overlap the spine's and the
-  placer fills the overlap for both. Three trials to remove the overlap
-  failed (fences by side: overflow 1,268; one engine fence: the placer put
-  cells on the neck's macros, and diverged with blockages over them; a
-  second placement without fences: -42.5 ns), so the fix is still open. After it come the antenna rounds, the ECO, the GDS and a full
-  sign-off run.
-- Setup: the head's global route ended at -0.899 ns (TNS -25.3) with 120
-  violating endpoints in the engine. The worst is a sum of butterfly 0
-  whose register stands 276 um east of its adder. The aux arbiter's queue
-  order (-0.76 ns) runs through the subtractor's queue tail, whose
-  registers stand beside the subtractor 420 um south of the arbiter, and
-  back. The crossbar follows (-0.65 ns). The seventh trial, with the same
-  synthesis, ended at -0.273 ns, and the second pass's ECO repaired -0.664
-  to -0.253 ns on extracted parasitics.
+- The chain after detailed routing on the eighth pass: its first antenna
+  round (103 nets over the ratio after routing) and everything after it (the
+  other antenna rounds, the three ECO rounds, the GDS, the hand-off views and
+  a full sign-off run) have not been completed. Each antenna round takes out
+  and puts back every filler and decap cell, and the router then starts
+  again from thousands of violations (6,925 in the first round).
+- The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
+  bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
+  79% and 72% of their row area at the global route. Trials that removed the
+  overlap either split the engine across the spine (fences by side, overflow
+  1,268), put cells on the neck's macros (one engine fence), let the units
+  leave their bands (a second placement without fences) or lengthened the
+  wires by 12% and lost setup (regions that do not overlap, -0.928 ns at the
+  global route).
+- Setup: the eighth pass's global route ended at -0.633 ns (TNS -5.2). The
+  worst path runs from the engine's operation pipeline to a crossbar sum
+  through a `nand2_1` that drives 0.231 pF, which the ECO's sizing is meant
+  to repair. A run that differs only in the place of 40 band buffers ended
+  at -0.124 ns (TNS -0.70), which we take as the spread of the global
+  route's repair. The second pass's ECO repaired -0.664 to -0.253 ns on
+  extracted parasitics.
 - Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
   slack, clocks, electrical) still stands at the second pass's figures until a
   GDS of a later pass exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
