@@ -277,16 +277,20 @@ Antenna rounds
 --------------
 
 After routing, 103 nets of ``build_s9d`` were over the antenna ratio, and the
-first round put 127 diodes on them. Each round takes out every filler and
-decap cell, places the diodes and fills the rows again, so the router starts
-from conflicts all over the block::
+first round put 127 diodes on them. The round takes out every filler and
+decap cell, places the diodes, fills the rows again and routes what changed::
 
     [INFO GRT-0015] Inserted 127 diodes.
     [INFO DRT-0199]   Number of violations = 6925.
 
-It then came down to 1,343, 1,052 and 689 after the next three iterations,
-each a few minutes long. This is slow enough to matter: one round may take
-as long as the last twenty iterations of the main route.
+It then came down to 1,343, 1,052, 689, 657 and 555 after the next five
+iterations, each a few minutes long. We suspected the refill, which puts a
+new filler or decap cell in every gap. A test on the second pass's routed
+database (a script outside the repository, 97 nets over the ratio, 206
+diodes, the router bounded to one iteration) says otherwise: with every filler placed again the router ended
+its first iteration at 4,724 violations, and with only the 3,968 fillers
+within 10 um of the gates replaced at 4,500. The count comes from routing
+the changed nets again, not from the filler.
 
 Not run to the end: the antenna rounds of ``build_s9d``, its three ECO
 rounds, the GDS, the hand-off views and a sign-off run. The placement in

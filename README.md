@@ -116,9 +116,9 @@ Open, each with its figure in `signoff/pending` or above:
 - The chain after detailed routing on the eighth pass: its first antenna
   round (103 nets over the ratio after routing) and everything after it (the
   other antenna rounds, the three ECO rounds, the GDS, the hand-off views and
-  a full sign-off run) have not been completed. Each antenna round takes out
-  and puts back every filler and decap cell, and the router then starts
-  again from thousands of violations (6,925 in the first round).
+  a full sign-off run) have not been completed. The router starts each
+  antenna round from thousands of violations (6,925 in the first), which
+  takes it many iterations.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
   79% and 72% of their row area at the global route. Trials that removed the
