@@ -42,6 +42,10 @@ puts [format "decap: %.0f um2 of %.0f um2 free row area (%.1f%%)" $decap $free $
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
 set violations [route_in_detail $build/detail_route_drc.rpt -save_guide_updates]
 
+# The antenna rounds can take as long as the route's last iterations, so the routed database is kept
+# before them.
+write_db $build/detail_route_wires.odb
+
 # antennas left by the router
 lassign [repair_routed_antennas $build/detail_route_antennas.rpt $build/detail_route_drc.rpt $violations] antenna_nets violations
 lassign [free_row_area] free decap
