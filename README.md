@@ -21,17 +21,17 @@ global route stage with `flow/congestion_map.py`).
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
 electrical (`runs/007_second_pass.rst`, `signoff/pending`). The latest pass
-(scripts of 2c4dd45 from the power grid on, `runs/014_band_crossings_and_regions.rst`)
-is the first since then whose router converged: zero violations after 28
-iterations, from a global route with no overflow and setup at -0.633 ns
-(TNS -5.2). Two changes made that possible (design review L27). The band
-buffers now treat a channel point within 150 um of the spine as a spine
-point, so the capture registers no longer get a buffer on every output
-(556f155), and the power grid's via stacks from the rails to TopMetal1 keep
-two cuts a level instead of closing 12 Metal2 and 12 Metal4 tracks under
-every strap (2c4dd45). Its antenna rounds, the ECO, the GDS and a sign-off
-run have not been completed, so the hand-off views in `views/` are still the
-second pass's.
+(scripts of 2c4dd45 from the power grid on,
+`runs/014_band_crossings_and_regions.rst`) is the first since then whose
+router converged: zero violations after 28 iterations, from a global route
+with no overflow and setup at -0.633 ns (TNS -5.2). Two changes made that
+possible (design review L27). The band buffers now treat a channel point
+within 150 um of the spine as a spine point, so the capture registers no
+longer get a buffer on every output (556f155), and the power grid's via stacks
+from the rails to TopMetal1 keep two cuts a level instead of closing 12 Metal2
+and 12 Metal4 tracks under every strap (2c4dd45). Its antenna rounds, the ECO,
+the GDS and a sign-off run have not been completed, so the hand-off views in
+`views/` are still the second pass's.
 
 ## Targets and results
 
@@ -63,8 +63,8 @@ floorplan and scan replacement, whose scripts are unchanged
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
 | Setup and hold after the global route's repair, func | met | -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns; sixth pass -0.514 ns (TNS -34.4), +0.027 ns | `make global_route`, eighth, seventh and sixth pass | 2c4dd45, 7c339d1, 86b5926 |
-| SRAM clock advance, slow | about 0.9 ns | 0.54 to 1.22 ns over the 13 macros | `make cts`, sixth pass | 86b5926 |
-| Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 18 lock-up latches (10 on the seventh trial) | `make scan_stitch`, sixth pass | 86b5926 |
+| SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
+| Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 30 lock-up latches (18 on the sixth pass) | `make scan_stitch`, eighth pass | 2c4dd45 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
 | Setup, slow corner, func / mbist / shift | met | -0.664 / -0.664 / +14.65 ns | sign-off `slack`, second pass | 99e3aee |
 | Hold, func and mbist / shift, slow, typical, fast | met | +0.093, +0.044, +0.008 / -0.602, -0.558, -0.476 ns | sign-off `slack`, second pass | 99e3aee |
@@ -83,33 +83,33 @@ the repository.
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan, clocking and corrected size,
-the interface description, the design review table (L1 to L15 from the second
+Closed: the specification with its floorplan, clocking and corrected size, the
+interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
-the sixth, L27 from the seventh), the bit-exact model and its tests, the full RTL at size, frozen at
-92d3ad3 with its outline and changed since only in the separator's adders
-(L19) and the subtractor's queue heads (L22, proven equal by `make proof`),
-the self-checking testbench (bench, coverage and mutants pass in `signoff`),
-constraints for `func`, `mbist` and `shift`, and the flow from synthesis to a
-filled GDS. The third pass gave the flow unit fences by band, band buffers for
-nets that still cross a macro row, a clock tree built band by band with entry
-buffers on both clocks, the ring node gathered at its pins, lock-up latches
-between the clock trees, shared tie cells, read capture registers at the spine
-end of the banks, antenna repair on routed wires, an ECO stage in the chain
-(its extraction in a session of its own), fill kept away from signal wires,
-and the hand-off views with their own checks. The fourth pass derates Metal2
-and Metal4 by 0.3 and 0 at global routing, repairs once and routes again from
-scratch, and repairs antennas with diodes before another new route (L16). The
-fifth pass gives channel B room and fences the spine units (L21), and strips
-rebuffer chains after every setup repair (L20). The sixth legalizes the
-global route's repair in its own stage (L23) and frees the weight banks'
-write data registers (L24). Synthesis now maps for delay (L25), and the
-mirrored 118.78 um macros stand on the track grid (L26); the seventh pass's
-route found no pin off the grid. The router writes a violation report every
-fourth iteration, and the ECO repairs in each mode in turn. The eighth pass
-gives no band buffer to a channel point beside the spine and keeps the power
-grid's via stacks to two cuts a level (L27), and its router reached zero
-violations.
+the sixth, L27 from the seventh), the bit-exact model and its tests, the full
+RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
+separator's adders (L19) and the subtractor's queue heads (L22, proven equal
+by `make proof`), the self-checking testbench (bench, coverage and mutants
+pass in `signoff`), constraints for `func`, `mbist` and `shift`, and the flow
+from synthesis to a filled GDS. The third pass gave the flow unit fences by
+band, band buffers for nets that still cross a macro row, a clock tree built
+band by band with entry buffers on both clocks, the ring node gathered at its
+pins, lock-up latches between the clock trees, shared tie cells, read capture
+registers at the spine end of the banks, antenna repair on routed wires, an
+ECO stage in the chain (its extraction in a session of its own), fill kept
+away from signal wires, and the hand-off views with their own checks. The
+fourth pass derates Metal2 and Metal4 by 0.3 and 0 at global routing, repairs
+once and routes again from scratch, and repairs antennas with diodes before
+another new route (L16). The fifth pass gives channel B room and fences the
+spine units (L21), and strips rebuffer chains after every setup repair (L20).
+The sixth legalizes the global route's repair in its own stage (L23) and frees
+the weight banks' write data registers (L24). Synthesis now maps for delay
+(L25), and the mirrored 118.78 um macros stand on the track grid (L26); the
+seventh pass's route found no pin off the grid. The router writes a violation
+report every fourth iteration, and the ECO repairs in each mode in turn. The
+eighth pass gives no band buffer to a channel point beside the spine and keeps
+the power grid's via stacks to two cuts a level (L27), and its router reached
+zero violations.
 
 Open, each with its figure in `signoff/pending` or above:
 
