@@ -12,19 +12,19 @@ Buffers of the band crossings
 -----------------------------
 
 Reading the cells in the spine within 53 um above the TB2 and TB3 rows (the
-router's hot spot) at each checkpoint of the seventh pass gave 56% of the row area
-after global placement, 70% after detailed placement, 75% after the clock
-tree and 80% at the global route. Buffers of the band crossings were 2,395
-um2 of that strip, 9% of its area, and 92 of them (49 and 43) sat on nets
-driven by the capture registers of TB3 and TB2.
+router's hot spot) at each checkpoint of the seventh pass gave 56% of the
+row area after global placement, 70% after detailed placement, 75% after the
+clock tree and 80% at the global route. Buffers of the band crossings were
+2,395 um2 of that strip, 9% of its area, and 92 of them (49 and 43) sat on
+nets driven by the capture registers of TB3 and TB2.
 
 The capture registers stand in the channel beside the spine, so the band
 rule took them as column points. Every output whose loads lay in the neck
 (another band by the rule) got a trunk buffer in the spine, although its
 route steps into the spine without passing a macro row. Now a channel point
 within 150 um of the spine counts as a spine point (556f155). Run
-``build_s9c`` applied the rule to the seventh pass's placement (``NUM_THREADS=4`` to
-the global route):
+``build_s9c`` applied the rule to the seventh pass's placement
+(``NUM_THREADS=4`` to the global route):
 
 .. list-table::
    :header-rows: 1
@@ -77,15 +77,16 @@ Cells in the spine part of C1 reached 100 to 117% in 50 um bins after global
 placement, and the run was stopped there.
 
 ``build_s9b`` (uncommitted, with the band rule) places twice. The first
-placement is the seventh pass's. The second starts from it in nine regions, each one
-box and none overlapping: the north band, channel B, C1 and C2 at full width,
-the subtractor's part of the south band, and the spine cut at the channel
-edges into the piece beside rows 2 and 3, the neck, the piece beside row 6
-and the rest of the south band. Each spine cell joins the region where the
-first placement put it, so the spine cells in C1 share the whole channel
-with C1's units. Macros and pin registers inside a box join its group, and
-the placer then counts them (the delay line's cells no longer land on the
-macro). Timing-driven, the second placement stopped in the resizer::
+placement is the seventh pass's. The second starts from it in nine regions,
+each one box and none overlapping: the north band, channel B, C1 and C2 at
+full width, the subtractor's part of the south band, and the spine cut at
+the channel edges into the piece beside rows 2 and 3, the neck, the piece
+beside row 6 and the rest of the south band. Each spine cell joins the
+region where the first placement put it, so the spine cells in C1 share the
+whole channel with C1's units. Macros and pin registers inside a box join
+its group, and the placer then counts them (the delay line's cells no longer
+land on the macro). Timing-driven, the second placement stopped in the
+resizer::
 
     [CRITICAL RSZ-2008] buffering pin _49484_/Y: wire step options empty
 
@@ -118,8 +119,8 @@ route), but the wires grew by 12% (global route demand 776,179 against
 
 A correction to the last record: its third trial, a second placement without
 fences, ended at -42.539 ns at the placement checkpoint, which is what every
-run shows there (the seventh pass -41.498 ns), because the checkpoint drops the
-placer's buffers. It fails for another reason. Without fences the units
+run shows there (the seventh pass -41.498 ns), because the checkpoint drops
+the placer's buffers. It fails for another reason. Without fences the units
 left their bands: 41,000 um2 of C1's units moved into C2's rows and 29,600
 um2 of channel B's units into the spine part of C1.
 
@@ -261,12 +262,13 @@ last spots lie on those lines. Run ``build_s9e`` spreads them over the half
 of the spine beside their column, as the trunk buffers already were. On
 ``build_s9d``'s placement only 40 buffers move (20 on each edge), and the
 cells in the last spots are mostly the crossbar's gates, so the suspicion
-does not hold up. The global route has no overflow again. Its setup at the global route is
--0.124 ns (TNS -0.70), against -0.633 ns on ``build_s9d``, with the same
-figures after detailed placement (-0.414 ns) and nearly the same after the
-clock tree (+0.044 against +0.055 ns). We read that difference as the
-spread of the global route's repair rather than a gain of the change, since
-the worst path of ``build_s9d`` does not pass these buffers.
+does not hold up. The global route has no overflow again. Its setup at the
+global route is -0.124 ns (TNS -0.70), against -0.633 ns on ``build_s9d``,
+with the same figures after detailed placement (-0.414 ns) and nearly the
+same after the clock tree (+0.044 against +0.055 ns). We read that
+difference as the spread of the global route's repair rather than a gain of
+the change, since the worst path of ``build_s9d`` does not pass these
+buffers.
 
 Its router was stopped after the first iteration (62,565 violations,
 against 62,517 on ``build_s9d``) to leave the threads to ``build_s9d``'s
@@ -287,10 +289,11 @@ It then came down to 1,343, 1,052, 689, 657 and 555 after the next five
 iterations, each a few minutes long. We suspected the refill, which puts a
 new filler or decap cell in every gap. A test on the second pass's routed
 database (a script outside the repository, 97 nets over the ratio, 206
-diodes, the router bounded to one iteration) says otherwise: with every filler placed again the router ended
-its first iteration at 4,724 violations, and with only the 3,968 fillers
-within 10 um of the gates replaced at 4,500. The count comes from routing
-the changed nets again, not from the filler.
+diodes, the router bounded to one iteration) says otherwise: with every
+filler placed again the router ended its first iteration at 4,724
+violations, and with only the 3,968 fillers within 10 um of the gates
+replaced at 4,500. The count comes from routing the changed nets again, not
+from the filler.
 
 Not run to the end: the antenna rounds of ``build_s9d``, its three ECO
 rounds, the GDS, the hand-off views and a sign-off run. The placement in
