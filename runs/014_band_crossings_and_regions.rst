@@ -183,7 +183,11 @@ estimated millivolt. Run ``build_s9d`` (556f155 with that change,
 The worst setup path of ``build_s9d`` at the global route runs from the
 engine's operation pipeline to a crossbar sum (``set1_b_sum_16``) through a
 ``nand2_1`` that drives 0.231 pF with 2.1 ns of slew. Sizing in the ECO
-stage is the repair for that.
+stage is the repair for that. By mode at the global route
+(``make mode-timing STAGE=global_route``, global route parasitics), setup
+at the slow corner is -0.633 ns in ``func`` and ``mbist`` and +14.223 ns in
+``shift``, and hold is +0.011 ns at the fast corner and +0.178 ns at the
+slow one in all three.
 
 Detailed routing
 ----------------
