@@ -222,12 +222,13 @@ a second one without fences from its positions
 (``global_placement -skip_initial_place``), so that the spreading would
 see every cell at once. ``-incremental`` skipped every instance as placed.
 The run from the fenced positions ended at -42.5 ns of setup at the
-placement checkpoint, which is no loss, because that checkpoint drops the
-placer's buffers and the head shows -41.5 ns there. It was stopped for
-another reason, read on its placement afterwards
-(``014_band_crossings_and_regions.rst``): without fences the units left
-their bands, about 41,000 um2 of C1's units for C2's rows and 29,600 um2
-of channel B's units for the spine part of C1.
+placement checkpoint, and it was stopped there on that figure. That was a
+misreading, because the checkpoint drops the placer's buffers and the head
+shows -41.5 ns there too. Read on its placement afterwards
+(``014_band_crossings_and_regions.rst``), the trial fails for another
+reason: without fences the units left their bands, about 41,000 um2 of C1's
+units for C2's rows and 29,600 um2 of channel B's units for the spine part
+of C1.
 
 Not run
 -------
