@@ -299,6 +299,18 @@ violations, and with only the 3,968 fillers within 10 um of the gates
 replaced at 4,500. The count comes from routing the changed nets again, not
 from the filler.
 
+Reproduction
+------------
+
+The eighth pass took its synthesis, floorplan and scan replacement from the
+seventh pass's build. A run of the committed scripts of 6cbe96c from
+synthesis (``build_s9f``, ``NUM_THREADS=6``) gave a byte-identical netlist
+and the same figures as ``build_s9d`` at every checkpoint through the global
+route: 59,837 cells and -0.414 ns after detailed placement, -0.005 ns in
+``mbist`` after the clock tree, the same first route (demand 682,170, no
+overflow), and 64,769 cells, -0.633 ns (TNS -5.221) and +0.011 ns at the
+end of the global route stage.
+
 Not run to the end: the antenna rounds of ``build_s9d``, its three ECO
 rounds, the GDS, the hand-off views and a sign-off run. The placement in
 regions that do not overlap (``build_s9b``) and the spread group buffers

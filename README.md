@@ -47,7 +47,8 @@ pass's route" is its global route routed in detail with the scripts of
 cbaa2d0 (`NUM_THREADS=11`); "eighth pass" is the scripts of 2c4dd45 from the
 power grid through detailed routing, on the seventh pass's synthesis,
 floorplan and scan replacement, whose scripts are unchanged
-(`NUM_THREADS=6` to the global route, 14 for the router).
+(`NUM_THREADS=6` to the global route, 14 for the router); a run of 6cbe96c
+from synthesis gave the same figures through the global route.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
