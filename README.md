@@ -122,7 +122,7 @@ Open, each with its figure in `signoff/pending` or above:
   takes it many iterations.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
-  79% and 72% of their row area at the global route. Trials that removed the
+  79% and 75% of their row area at the eighth pass's global route. Trials that removed the
   overlap either split the engine across the spine (fences by side, overflow
   1,268), put cells on the neck's macros (one engine fence), let the units
   leave their bands (a second placement without fences) or lengthened the
