@@ -289,15 +289,19 @@ decap cell, places the diodes, fills the rows again and routes what changed::
     [INFO GRT-0015] Inserted 127 diodes.
     [INFO DRT-0199]   Number of violations = 6925.
 
-It then came down to 1,343, 1,052, 689, 657 and 555 after the next five
-iterations, each a few minutes long. We suspected the refill, which puts a
-new filler or decap cell in every gap. A test on the second pass's routed
-database (a script outside the repository, 97 nets over the ratio, 206
-diodes, the router bounded to one iteration) says otherwise: with every
-filler placed again the router ended its first iteration at 4,724
-violations, and with only the 3,968 fillers within 10 um of the gates
-replaced at 4,500. The count comes from routing the changed nets again, not
-from the filler.
+It then came down to 1,343, 1,052, 689, 657, 555, 540 and 531 after the next
+seven iterations, each a few minutes long at first and over 15 minutes for
+the eighth. The round had not ended when the run was stopped, so the stage
+wrote no database, and detailed routing now writes one before its antenna
+rounds (6cbe96c).
+
+We suspected the refill, which puts a new filler or decap cell in every gap.
+A test on the second pass's routed database (a script outside the
+repository, 97 nets over the ratio, 206 diodes, the router bounded to one
+iteration) says otherwise: with every filler placed again the router ended
+its first iteration at 4,724 violations, and with only the 3,968 fillers
+within 10 um of the gates replaced at 4,500. The count comes from routing
+the changed nets again, not from the filler.
 
 Reproduction
 ------------
