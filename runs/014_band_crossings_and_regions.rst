@@ -289,9 +289,9 @@ decap cell, places the diodes, fills the rows again and routes what changed::
     [INFO GRT-0015] Inserted 127 diodes.
     [INFO DRT-0199]   Number of violations = 6925.
 
-It then came down to 1,343, 1,052, 689, 657, 555, 540 and 531 after the next
-seven iterations, each a few minutes long at first and over 15 minutes for
-the eighth. The round had not ended when the run was stopped, so the stage
+It then came down to 1,343, 1,052, 689, 657, 555, 540, 531 and 529 after the
+next eight iterations, which took from 1.5 to 12 minutes each and 21 minutes
+for the last. The round had not ended when the run was stopped, so the stage
 wrote no database, and detailed routing now writes one before its antenna
 rounds (6cbe96c).
 
