@@ -17,9 +17,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -spacing 31.8 
 
 # Every rail meets every TopMetal1 strap through a via stack. Across the full strap width (14 cuts a
 # level) the stacks closed the 12 Metal2 and 12 Metal4 tracks under each strap, 84 um of the spine's
-# 506 um, and the spine overflowed at the global route. Two cuts a level (42 ohm a stack) carry a rail's share of
-# the current, some 20 uA a stack at the workload, for an estimated drop of about a millivolt, and
-# leave those tracks free.
+# 506 um, and the spine overflowed at the global route. Two cuts a level (42 ohm a stack) carry a
+# rail's share of the current, some 20 uA a stack at the workload, for an estimated drop of about a
+# millivolt, and leave those tracks free.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
