@@ -583,12 +583,12 @@ before the clock tree, with no timing read.
      - ``014_band_crossings_and_regions.rst``
    * - narrow via stacks (``build_s9d``)
      - 2c4dd45
-     - detailed routing, in its first antenna round
+     - detailed routing, stopped in its first antenna round
      - -0.633 (global route)
      - -5.2
      - +0.011 (global route)
      - 0 (0 at the first route)
-     - 0 after iteration 28, before the antenna rounds
+     - 0 after iteration 28, before the antenna rounds; 529 in the first antenna round when stopped
      - 64,769, 1,111,728
      - ``014_band_crossings_and_regions.rst``
    * - group buffers spread (``build_s9e``)
