@@ -1,12 +1,13 @@
 # Back half of the flow: scan stitching and spares after global placement, then clock tree to GDS.
 # Included by the Makefile, which defines BUILD, OPENROAD, COMMON, SDC and run_stage.
 
-.PHONY: scan_stitch spares cts global_route detail_route eco finish gds mode-timing drc
+.PHONY: scan_stitch spares cts global_route detail_route route eco finish gds mode-timing drc
 
 scan_stitch: $(BUILD)/scan_stitch.odb
 spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/detail_route_wires.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
@@ -30,8 +31,12 @@ $(BUILD)/global_route.odb: flow/global_route.tcl flow/reroute.tcl $(COMMON) $(BU
 	$(call run_stage,global_route)
 	$(call run_stage,reroute)
 
-$(BUILD)/detail_route.odb: flow/detail_route.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
+$(BUILD)/detail_route_wires.odb: flow/detail_route.tcl flow/rows.tcl $(COMMON) $(BUILD)/global_route.odb $(SDC)
 	$(call run_stage,detail_route)
+
+# antenna rounds on the routed wires
+$(BUILD)/detail_route.odb: flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/detail_route_wires.odb $(SDC)
+	$(call run_stage,antenna)
 
 # Timing repair on extracted parasitics and an incremental route of what it changed, one round for
 # each mode. Each extraction runs in a session of its own (flow/eco_extract.tcl says why).

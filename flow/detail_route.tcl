@@ -1,31 +1,9 @@
-# Decap, then detailed routing
+# Decap, then detailed routing; the antenna stage follows
 source flow/common.tcl
+source flow/rows.tcl
 load_checkpoint global_route
 set ::clock_tree_built 1
 read_mode func
-
-set block [ord::get_db_block]
-proc free_row_area {} {
-  set block [ord::get_db_block]
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
-  }
-  set used 0.0
-  set decap 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[string match sg13g2_decap* [$master getName]]} {
-      set decap [expr {$decap + $area}]
-    } elseif {![string match sg13g2_fill* [$master getName]]} {
-      set used [expr {$used + $area}]
-    }
-  }
-  return [list [expr {$row_area - $used}] $decap]
-}
 
 # decap
 # Decap goes in before the router so that its Metal1 is routed around (IHP M1.b stays clean), and
@@ -42,21 +20,11 @@ puts [format "decap: %.0f um2 of %.0f um2 free row area (%.1f%%)" $decap $free $
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal2-$signal_top_layer
 set violations [route_in_detail $build/detail_route_drc.rpt -save_guide_updates]
 
-# The antenna rounds can take as long as the route's last iterations, so the routed database is kept
-# before them.
+# The antennas are repaired in a stage of their own (flow/antenna.tcl), since each of its rounds
+# routes again and can take as long as the route's last iterations.
 write_db $build/detail_route_wires.odb
-
-# antennas left by the router
-lassign [repair_routed_antennas $build/detail_route_antennas.rpt $build/detail_route_drc.rpt $violations] antenna_nets violations
-lassign [free_row_area] free decap
-set decap_share [expr {100.0 * $decap / $free}]
-puts [format "decap after the antenna rounds: %.1f%% of the free row area" $decap_share]
-global_connect
-
-write_db $build/detail_route.odb
-write_stage_report detail_route func
-set report [open $build/detail_route.rpt a]
+write_stage_report detail_route_wires func
+set report [open $build/detail_route_wires.rpt a]
 puts $report [format "decap %.1f%% of the free row area" $decap_share]
 puts $report "router violations $violations"
-puts $report "antenna nets $antenna_nets"
 close $report
