@@ -30,21 +30,28 @@ report_checks -path_delay min -corner fast -format end -group_path_count 5
 
 # antennas
 # Repaired here, while the rows still have room for the diodes: decap and filler close every gap
-# before detailed routing. The margin covers the wires that the detailed router lengthens around pins.
+# before detailed routing, and each repair after it costs another detailed route.
 # Its reroute must accept the overflow that the global route ended with (GRT-0232 otherwise).
 # The diode is on the flow's dont_use list so that the resizer never picks it, and is freed here.
-# Diodes only, and the design is routed again from scratch after them: with jumpers and the repair's
-# own incremental reroute setup went from -2.67 to -3.58 ns on the fourth pass (81 jumpers, 306
-# diodes), with diodes and a new route to -2.91 (487 diodes). What the new route leaves over the ratio
-# is repaired on the routed wires.
+# Diodes only: with jumpers and the repair's own incremental reroute setup went from -2.67 to -3.58 ns
+# on the fourth pass (81 jumpers, 306 diodes), with diodes and a new route to -2.91 (487 diodes).
+# The new route from scratch moves nets to other layers, and on the eighth pass the routed wires of
+# 103 nets were still over the ratio, 76 of them on Metal4's cumulative area, most by 1.0 to 2.2
+# times (20% margin, one pass before the new route). So a second repair follows on the final routes,
+# three passes with a 30% margin, each rerouting only the nets that it changed.
 unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion -diode_only
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
 check_placement -verbose
 global_connect
 utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion_final.rpt -verbose
 set route_log [utl::teeStringEnd]
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
 
 write_db $build/global_route.odb
 write_stage_report global_route func
