@@ -42,13 +42,33 @@ set before [net_signatures]
 # repair
 # Decap and filler close every gap of the rows, so they come out for the repair and go back after it.
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 repair_design {*}$design_repair_options
 # Setup repair here only sizes, swaps and clones: new buffers can come as chains (see the global
 # route's repair), and remove_buffers stops in the global router once it holds routes.
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 75
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalized,
+# so that no routed net moves only to make room.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO $mode: [llength $locked] cells locked for the legalization"
 check_placement -verbose
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
