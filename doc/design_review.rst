@@ -6,9 +6,9 @@ worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
 found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
-sixth L23 to L26 and the seventh L27. Each row gives the failing case, its
-severity, what we changed (or why nothing), and the test or run that
-covers it. Bench runs are named by their ``+test=`` argument.
+sixth L23 to L26, the seventh L27 and the eighth L28. Each row gives the
+failing case, its severity, what we changed (or why nothing), and the test
+or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +450,20 @@ covers it. Bench runs are named by their ``+test=`` argument.
        fences that let the units leave their bands) were not adopted either.
      - ``runs/013_head_detailed_route.rst``,
        ``runs/014_band_crossings_and_regions.rst``.
+   * - L28
+     - After the eighth pass's route, 103 nets were over the antenna ratio
+       (76 of the 116 pins on Metal4's cumulative area), although the global
+       route had repaired with a 20% margin. That repair came before the
+       stage's new route from scratch, whose layers were never checked. The
+       first repair round on the routed wires then started the router again
+       at 6,925 violations, because ``repair_antennas`` rips the nets that it
+       repairs and moves cells for its diodes, and it took 8 iterations to
+       come down to 529.
+     - high
+     - A second repair on the final global routes, three passes with a 30%
+       margin, each rerouting only what it changed (96, 13 and 0 nets over
+       the ratio, 177 diodes), after the first with a 30% margin. The
+       rounds on routed wires stay for what the router still leaves, in a
+       stage of their own.
+     - ``runs/015_antennas_before_routing.rst``; sign-off ``antenna`` once
+       the ninth pass is routed.

@@ -601,3 +601,13 @@ before the clock tree, with no timing read.
      - 62,565 after iteration 0
      - 64,849, 1,112,456
      - ``014_band_crossings_and_regions.rst``
+   * - ninth pass, antennas repaired on the final global routes (``build_s9f``)
+     - 66c1cbc from the global route on, on 6cbe96c's clock tree
+     - detailed routing, iteration 15 at the time of writing
+     - -0.633 (global route)
+     - -5.2
+     - +0.011 (global route)
+     - 0 (0 at the first route)
+     - 138 after iteration 14
+     - 64,946, 1,112,692
+     - ``015_antennas_before_routing.rst``

@@ -1,0 +1,132 @@
+Antennas repaired before routing
+================================
+
+The eighth pass's router reached zero violations, and its first antenna
+round then started the router again at 6,925 violations (103 nets over the
+ratio, 127 diodes). This record reads why such a round costs a second route,
+moves the repair to the global route, and follows the ninth pass, which was
+routed with that change. The ninth pass is the scripts of 66c1cbc from the
+global route on, on the eighth pass's reproduction (``build_s9f``: 6cbe96c
+from synthesis, whose scripts are the same as 66c1cbc's up to the clock
+tree), ``NUM_THREADS=12``.
+
+Why an antenna round routes again
+---------------------------------
+
+The round's router log shows a new track assignment over every guide, as
+the first route had::
+
+    [INFO DRT-0157] Number of guides:     431044
+    [INFO DRT-0184] Done with 166720 vertical wires in 6 frboxes and 262860 horizontal wires in 5 frboxes.
+    [INFO DRT-0199]   Number of violations = 6925.
+
+Two tests on the second pass's routed database, outside the repository,
+split the causes. A router iteration in a fresh session, with nothing
+changed, kept the wires: 265 violations at 60% of the iteration, where the
+database held 612 from its own route. ``repair_antennas`` on the routed
+wires took out the wires of exactly the nets that it repaired (66,516 nets
+with wires before, 66,419 after, for 97 nets over the ratio) and moved 17
+cells for its 206 diodes. So the router keeps what it finds, and a round's
+thousands of violations come from the ripped nets, the diodes and the moved
+cells, which it routes into a finished design (and the refill of decap and
+filler, as the last record showed, adds little). Such a round took 8
+iterations to come down to 529 and was still running, so each round after
+routing costs about as much as the route's own tail.
+
+Repair at the global route
+--------------------------
+
+The global route stage repaired antennas once, with a 20% margin, and then
+routed every net again from scratch. That new route changes layers, and its
+wires were not checked again. Reading the eighth pass's routed report, 76
+of the 116 violating pins were on Metal4's cumulative area ratio and 36 on
+Metal3's, most of them 1.0 to 2.2 times the limit of 200.
+
+Now the stage repairs with a 30% margin before the new route and again on
+the final routes, three passes that reroute only the nets that they change
+(66c1cbc). Ninth pass, global route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Nets over the ratio (30% margin)
+     - Diodes inserted
+   * - before the new route
+     - 143
+     - 233
+   * - on the final routes, pass 1
+     - 96
+     - 161
+   * - pass 2 (1,111 nets rerouted)
+     - 13
+     - 16
+   * - pass 3 (91 nets rerouted)
+     - 0
+     - 0
+
+The second repair left setup at -0.63 ns (TNS -5.24) and the overflow at
+zero, as before it. The stage now holds 410 diodes (233 on the eighth pass).
+
+Smaller changes
+---------------
+
+Detailed routing and its antenna rounds are now two stages (03fc4fc): the
+route writes ``detail_route_wires.odb``, and ``flow/antenna.tcl`` repairs on
+it. A change to the repair then no longer routes the block again.
+
+The ECO's legalization moved cells that the repair had not touched, and
+every net of a moved cell was routed again. Now the cells whose master is
+unchanged are locked during legalization (1cfe6da). On the second pass's
+routed database, with the present constraints, the ``func`` round then
+rerouted 861 nets instead of 1,609, and the router's first iteration ended
+at 8,782 violations instead of 9,922 (both runs outside the repository,
+with the router limited to a few iterations).
+
+Detailed routing of the ninth pass
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+   * - Ninth pass
+     - 63,557
+     - 19,884
+     - 18,938
+     - 4,576
+     - 2,540
+     - 1,500
+     - 974
+     - 375
+     - 209
+     - 138
+   * - Eighth pass
+     - 62,517
+     - 19,174
+     - 18,583
+     - 3,970
+     - 1,752
+     - 693
+     - 618
+     - 218
+     - 83
+     - 72
+
+The ninth pass converges more slowly than the eighth, and its late
+iterations run on one thread for most of their time (iteration 14: 31 min
+50 s of CPU in 30 min 8 s). At iteration 12, 185 of its 209 violations lay
+on Metal2, and 171 lay in two spots: above the east end of TB2 (x 800 to
+875 um, y 600 to 626 um, just over the macro's pin edge at 593.56 um, 107) and
+above the west end of TB3 (x 1,200 to 1,275 um, 64). These are the corners of
+the spine above TB2 and TB3 that the last two records found crowded.

@@ -20,18 +20,20 @@ global route stage with `flow/congestion_map.py`).
 
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
-electrical (`runs/007_second_pass.rst`, `signoff/pending`). The latest pass
+electrical (`runs/007_second_pass.rst`, `signoff/pending`). The eighth pass
 (scripts of 2c4dd45 from the power grid on,
-`runs/014_band_crossings_and_regions.rst`) is the first since then whose
+`runs/014_band_crossings_and_regions.rst`) was the first since then whose
 router converged: zero violations after 28 iterations, from a global route
-with no overflow and setup at -0.633 ns (TNS -5.2). Two changes made that
-possible (design review L27). The band buffers now treat a channel point
-within 150 um of the spine as a spine point, so the capture registers no
-longer get a buffer on every output (556f155), and the power grid's via stacks
-from the rails to TopMetal1 keep two cuts a level instead of closing 12 Metal2
-and 12 Metal4 tracks under every strap (2c4dd45). Its antenna rounds, the ECO,
-the GDS and a sign-off run have not been completed, so the hand-off views in
-`views/` are still the second pass's.
+with no overflow and setup at -0.633 ns (TNS -5.2). Its first antenna round
+(103 nets over the ratio) started the router again at 6,925 violations. The
+ninth pass (scripts of 66c1cbc from the global route on,
+`runs/015_antennas_before_routing.rst`) therefore repairs antennas a second
+time on the final global routes, which leaves none over the ratio there
+(design review L28), and its router had come down to 138 violations after
+14 iterations, on one thread for most of each late iteration, when this was
+written. Its antenna stage, the ECO, the GDS and a sign-off run have not
+been completed, so the hand-off views in `views/` are still the second
+pass's.
 
 ## Targets and results
 
@@ -110,16 +112,21 @@ seventh pass's route found no pin off the grid. The router writes a violation
 report every fourth iteration, and the ECO repairs in each mode in turn. The
 eighth pass gives no band buffer to a channel point beside the spine and keeps
 the power grid's via stacks to two cuts a level (L27), and its router reached
-zero violations.
+zero violations. The ninth repairs antennas again on the final global routes
+(L28). Routing and its antenna rounds are separate stages, and the ECO locks
+the cells that its repair leaves unchanged while it legalizes.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The chain after detailed routing on the eighth pass: its first antenna
-  round (103 nets over the ratio after routing) and everything after it (the
-  other antenna rounds, the three ECO rounds, the GDS, the hand-off views and
-  a full sign-off run) have not been completed. The router starts each
-  antenna round from thousands of violations (6,925 in the first), which
-  takes it many iterations.
+- The chain after detailed routing: on the ninth pass the router was still
+  running (138 violations after iteration 14), and its antenna stage, the
+  three ECO rounds, the GDS, the hand-off views and a full sign-off run have
+  not been completed. Its last violations lie on Metal2 at the spine's
+  corners above TB2 and TB3, just over the macros' pin edges. A repair round
+  on routed wires starts the router again from thousands of violations
+  (6,925 on the eighth pass), so the antennas are now repaired on the final
+  global routes instead (L28), and such rounds stay only for what the router
+  still leaves.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
   79% and 75% of their row area at the eighth pass's global route. Trials that removed the
@@ -182,7 +189,7 @@ ports, resets, the register ring, MBIST, scan and the open items.
 | `make proof` | SBY proof that the subtractor's registered queue heads equal the selected ones (about 80 s) |
 | `python3 model/test_model.py` | checks of the reference model (add `--long`, `--adapt N`, `--tail N` for the long runs) |
 | `make` | synthesis, floorplan, scan replacement, grid, global placement, scan stitching, spares and detailed placement into `build/flow/` |
-| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the back-end stages, each from the checkpoint before it (`DETAIL_ROUTE_ITERATIONS=N` bounds the router) |
+| `make cts`, `make global_route`, `make route`, `make detail_route`, `make eco`, `make gds` | the back-end stages, each from the checkpoint before it (`make route` stops before the antenna stage; `DETAIL_ROUTE_ITERATIONS=N` bounds the router) |
 | `make handoff` | GDS, LEF abstract read back against the database, a Liberty model and SPEF for each corner, netlists, SDC, and the pin and port clock tables, in `build/flow/handoff/` |
 | `make signoff` | everything from a clean checkout to the hand-off views, then `signoff run`, the own checks, the model arc check and their planted faults |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
