@@ -130,3 +130,23 @@ on Metal2, and 171 lay in two spots: above the east end of TB2 (x 800 to
 875 um, y 600 to 626 um, just over the macro's pin edge at 593.56 um, 107) and
 above the west end of TB3 (x 1,200 to 1,275 um, 64). These are the corners of
 the spine above TB2 and TB3 that the last two records found crowded.
+
+Reading those two spots on the ninth pass's global route database (script
+outside the repository): the cells there fill 53% and 47% of the area, with
+0.18 signal pins a square micron, no more than the middle of the spine at
+the same height (58%, 0.17) or a quiet part above TB4 (52%, 0.17). They are
+the banks' write data selects (``o21ai``, ``nand2``, ``a21oi``), which stand
+at the spine end of each bank's pins. The net with the most violations,
+``net33407`` (32 at iteration 12), is a repair buffer's output that takes
+one write data bit to the selects of all eight banks and to one scan input:
+its loads stand at (856, 620), (1277, 620), (902, 427) and (1272, 427)
+among others. So
+the crowding is in the wires, not the cells. Every write data bit crosses
+the spine to the selects of both columns and meets the banks' read data
+where it turns into the spine above TB2 and TB3. That is the next cause to
+work on.
+
+Not done: the ninth pass's router was still in iteration 15 (138
+violations after iteration 14) when this record was written. Its antenna
+stage, the ECO rounds with the locked legalization, the GDS and a sign-off
+run have not run.
