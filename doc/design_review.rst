@@ -465,5 +465,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        the ratio, 177 diodes), after the first with a 30% margin. The
        rounds on routed wires stay for what the router still leaves, in a
        stage of their own.
-     - ``runs/015_antennas_before_routing.rst``; sign-off ``antenna`` once
-       the ninth pass is routed.
+     - ``runs/015_antennas_before_routing.rst`` (the ninth pass's route
+       left 50 nets over the ratio, 22 of them in one name range that holds
+       pass-through bus bits); sign-off ``antenna`` once a pass reaches a
+       GDS.

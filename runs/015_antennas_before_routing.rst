@@ -123,7 +123,11 @@ Detailed routing of the ninth pass
      - 83
      - 72
 
-The ninth pass converges more slowly than the eighth, and its late
+The ninth pass's router then came down to 120 after iteration 16, rose to
+230 in iteration 17 and reached zero after iteration 28, as the eighth's did
+(58, 35, 17, 15, 15, 15, 15, 15, 10, 10 and 0 after iterations 18 to 28).
+The stage took 17,895 s (4 h 58 min) at 12 threads, against 1 h 34 min at
+14 for the eighth pass. It converges more slowly than the eighth, and its late
 iterations run on one thread for most of their time (iteration 14: 31 min
 50 s of CPU in 30 min 8 s). At iteration 12, 185 of its 209 violations lay
 on Metal2, and 171 lay in two spots: above the east end of TB2 (x 800 to
@@ -146,7 +150,59 @@ the spine to the selects of both columns and meets the banks' read data
 where it turns into the spine above TB2 and TB3. That is the next cause to
 work on.
 
-Not done: the ninth pass's router was still in iteration 15 (138
-violations after iteration 14) when this record was written. Its antenna
-stage, the ECO rounds with the locked legalization, the GDS and a sign-off
-run have not run.
+Antennas after the ninth pass's route
+-------------------------------------
+
+``check_antennas`` on the routed wires found 50 nets over the ratio (the
+eighth pass 103), 36 on Metal4's cumulative area, 11 on Metal3's and 3 on
+Metal2's (by the highest layer over). Twenty-two of them lie in one name
+range (``net29018`` to ``net29145``) with ratios up to 1,341 against 200.
+The five of those that we read are pass-through bus bits, each one net from
+its input buffer at the north edge (y 1,588 to 1,595 um) to its ``pt_out``
+register at the south edge (y 11 to 45 um), about 1,560 um of Metal4. The
+global route's last check passed every net, and why it passed these was not
+read. The antenna stage put in 52 diodes, moved 5 cells and started the
+router again. It was still in its first iteration when the runs were
+stopped, so it is not part of any figure here.
+
+Keep-outs at the banks' pin corners (trial)
+-------------------------------------------
+
+A trial (``build_s10c``, the scripts of 1cfe6da with one change to the
+placement, outside the repository) kept cells out of a box 70 um wide and
+35 um tall at the spine end of each transform bank's pin edge, where the
+router's last violations lay. From placement on at 13 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth pass
+     - Keep-outs
+   * - Setup after detailed placement (ns), TNS
+     - -0.414, -2.2
+     - -1.075, -12.7
+   * - Setup at the global route (ns), TNS
+     - -0.633, -5.2
+     - -0.199, -0.75
+   * - Hold at the global route (ns)
+     - +0.011
+     - +0.028
+   * - Overflow at the end of the global route
+     - 0
+     - 0
+   * - Cells at the global route
+     - 64,946
+     - 65,452
+   * - Router violations after iteration 0
+     - 63,557
+     - 61,661
+
+The trial was stopped in the router's second iteration to give its threads
+to the ninth pass, so whether the keep-outs shorten the router's tail is
+not known. Its setup at the global route lies within the spread that the
+last record saw from small changes (-0.124 ns from moving 40 buffers), so
+we do not read it as a gain yet.
+
+Not done: the ninth pass's antenna round, the ECO rounds with the locked
+legalization, the GDS and a sign-off run.

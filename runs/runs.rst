@@ -603,11 +603,21 @@ before the clock tree, with no timing read.
      - ``014_band_crossings_and_regions.rst``
    * - ninth pass, antennas repaired on the final global routes (``build_s9f``)
      - 66c1cbc from the global route on, on 6cbe96c's clock tree
-     - detailed routing, iteration 15 at the time of writing
+     - detailed routing to zero, antenna round started and stopped (50 nets over the ratio)
      - -0.633 (global route)
      - -5.2
      - +0.011 (global route)
      - 0 (0 at the first route)
-     - 138 after iteration 14
+     - 0 after iteration 28
      - 64,946, 1,112,692
+     - ``015_antennas_before_routing.rst``
+   * - keep-outs at the banks' pin corners (``build_s10c``)
+     - 1cfe6da with keep-outs in the placement, uncommitted
+     - detailed routing, stopped in iteration 1
+     - -0.199 (global route)
+     - -0.75
+     - +0.028 (global route)
+     - 0
+     - 61,661 after iteration 0
+     - 65,452, 1,122,693
      - ``015_antennas_before_routing.rst``

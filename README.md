@@ -29,9 +29,12 @@ with no overflow and setup at -0.633 ns (TNS -5.2). Its first antenna round
 ninth pass (scripts of 66c1cbc from the global route on,
 `runs/015_antennas_before_routing.rst`) therefore repairs antennas a second
 time on the final global routes, which leaves none over the ratio there
-(design review L28), and its router had come down to 138 violations after
-14 iterations, on one thread for most of each late iteration, when this was
-written. Its antenna stage, the ECO, the GDS and a sign-off run have not
+(design review L28). Its router reached zero violations after 28
+iterations (4 h 58 min at 12 threads), and 50 nets were then over the
+ratio (103 on the eighth pass). Twenty-two of them are in one name range,
+and the five of those that we read are pass-through bus bits, which run
+1,560 um on Metal4 from the input buffers to the registers at the south
+edge. Its antenna round, the ECO, the GDS and a sign-off run have not
 been completed, so the hand-off views in `views/` are still the second
 pass's.
 
@@ -50,7 +53,9 @@ cbaa2d0 (`NUM_THREADS=11`); "eighth pass" is the scripts of 2c4dd45 from the
 power grid through detailed routing, on the seventh pass's synthesis,
 floorplan and scan replacement, whose scripts are unchanged
 (`NUM_THREADS=6` to the global route, 14 for the router); a run of 6cbe96c
-from synthesis gave the same figures through the global route.
+from synthesis gave the same figures through the global route, and "ninth
+pass" is that run's clock tree with the scripts of 66c1cbc from the global
+route on (`NUM_THREADS=12`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,7 +67,8 @@ from synthesis gave the same figures through the global route.
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 59,837 after detailed placement, 64,769 at global route (54.97% and 58.53% utilization); sixth pass 53,123 and 58,697 | `make global_route`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Global routing overflow | 0 | 0 at the end of the stage and at its first route (seventh pass 137 and 28) | `make global_route`, eighth pass | 2c4dd45 |
-| Detailed routing violations | 0 | 0 after 28 iterations, 62,517 after the first (seventh pass's route 5,095 after the ninth, stopped) | `make detail_route`, eighth pass, before its antenna rounds | 2c4dd45 |
+| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12) | `make route`, eighth and ninth pass, before their antenna rounds | 2c4dd45, 66c1cbc |
+| Antenna nets after detailed routing | 0 | 50 on the ninth pass (repair on the final global routes), 103 on the eighth | `check_antennas` in the antenna stage, ninth and eighth pass | 66c1cbc, 2c4dd45 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
 | Setup and hold after the global route's repair, func | met | -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns; sixth pass -0.514 ns (TNS -34.4), +0.027 ns | `make global_route`, eighth, seventh and sixth pass | 2c4dd45, 7c339d1, 86b5926 |
@@ -118,15 +124,19 @@ the cells that its repair leaves unchanged while it legalizes.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The chain after detailed routing: on the ninth pass the router was still
-  running (138 violations after iteration 14), and its antenna stage, the
-  three ECO rounds, the GDS, the hand-off views and a full sign-off run have
-  not been completed. Its last violations lie on Metal2 at the spine's
-  corners above TB2 and TB3, just over the macros' pin edges. A repair round
-  on routed wires starts the router again from thousands of violations
-  (6,925 on the eighth pass), so the antennas are now repaired on the final
-  global routes instead (L28), and such rounds stay only for what the router
-  still leaves.
+- The chain after detailed routing: the ninth pass routed to zero
+  violations, but its antenna round (50 nets), the three ECO rounds, the
+  GDS, the hand-off views and a full sign-off run have not been completed.
+  A repair round on routed wires starts the router again from thousands of
+  violations (6,925 on the eighth pass), so the antennas are now repaired on
+  the final global routes (L28). That left 50 nets after routing, 22 of
+  them in one name range with ratios up to 1,341 against 200 (the five that
+  we read are pass-through bus bits of about 1,560 um on Metal4).
+- The router's tail: its last violations lie on Metal2 at the spine's
+  corners just over the pin edges of TB2 and TB3, where the banks' data
+  nets turn into the spine, and its late iterations run on one thread (the
+  ninth pass's route took 4 h 58 min). A trial with keep-outs there was
+  stopped after the router's first iteration.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
   79% and 75% of their row area at the eighth pass's global route. Trials that removed the
