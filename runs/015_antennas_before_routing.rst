@@ -165,6 +165,41 @@ read. The antenna stage put in 52 diodes, moved 5 cells and started the
 router again. It was still in its first iteration when the runs were
 stopped, so it is not part of any figure here.
 
+Timing of the ninth pass's routed wires
+---------------------------------------
+
+The routed wires were extracted with ``flow/eco_extract.tcl`` (the ECO's
+extraction, capacitance scaled by 1.12 for the slow corner and 0.88 for the
+fast one) and timed with ``flow/mode_report.tcl``, one session a mode and
+scale, outside the chain. These are the figures that the ECO's first round
+starts from, before the antenna round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow, capacitance x1.12 (ns), TNS
+     - Hold, fast, capacitance x0.88 (ns), TNS
+     - Hold, slow, capacitance x1.12 (ns)
+   * - ``func``
+     - -0.904, -11.3
+     - -0.017, -0.073
+     - +0.145
+   * - ``mbist``
+     - -0.904, -11.3
+     - -0.017, -0.073
+     - +0.179
+   * - ``shift``
+     - +15.385
+     - -0.017, -0.073
+     - +0.145
+
+The worst setup endpoints are the crossbar's ``set1_b_sum_13`` to
+``set1_b_sum_16``, the path family that ended the global route at -0.633
+ns. With the fast corner's capacitance scale the same slow-corner setup is
++0.009 ns, so the worst paths hang on wire load, which the ECO's sizing is
+meant to take.
+
 Keep-outs at the banks' pin corners (trial)
 -------------------------------------------
 

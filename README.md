@@ -145,7 +145,11 @@ Open, each with its figure in `signoff/pending` or above:
   leave their bands (a second placement without fences) or lengthened the
   wires by 12% and lost setup (regions that do not overlap, -0.928 ns at the
   global route).
-- Setup: the eighth pass's global route ended at -0.633 ns (TNS -5.2). The
+- Setup: the ninth pass's routed wires, extracted, give -0.904 ns (TNS
+  -11.3) at the slow corner in `func` and `mbist` and fast hold of -0.017 ns
+  in every mode, before its antenna round and ECO
+  (`runs/015_antennas_before_routing.rst`, 66c1cbc). The eighth pass's
+  global route ended at -0.633 ns (TNS -5.2). The
   worst path runs from the engine's operation pipeline to a crossbar sum
   through a `nand2_1` that drives 0.231 pF, which the ECO's sizing is meant
   to repair. A run that differs only in the place of 40 band buffers ended
