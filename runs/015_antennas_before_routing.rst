@@ -127,7 +127,8 @@ The ninth pass's router then came down to 120 after iteration 16, rose to
 230 in iteration 17 and reached zero after iteration 28, as the eighth's did
 (58, 35, 17, 15, 15, 15, 15, 15, 10, 10 and 0 after iterations 18 to 28).
 The stage took 17,895 s (4 h 58 min) at 12 threads, against 1 h 34 min at
-14 for the eighth pass. It converges more slowly than the eighth, and its late
+14 for the eighth pass (other runs shared the machine for about an hour of
+it). It converges more slowly than the eighth, and its late
 iterations run on one thread for most of their time (iteration 14: 31 min
 50 s of CPU in 30 min 8 s). At iteration 12, 185 of its 209 violations lay
 on Metal2, and 171 lay in two spots: above the east end of TB2 (x 800 to
