@@ -163,8 +163,10 @@ its input buffer at the north edge (y 1,588 to 1,595 um) to its ``pt_out``
 register at the south edge (y 11 to 45 um), about 1,560 um of Metal4. The
 global route's last check passed every net, and why it passed these was not
 read. The antenna stage put in 52 diodes, moved 5 cells and started the
-router again. It was still in its first iteration when the runs were
-stopped, so it is not part of any figure here.
+router again, which came down to 2,510, 272, 213, 137, 120 and 93 violations
+after iterations 0 to 5 (the eighth pass's round 6,925 to 529 after 8). It
+was stopped there, so it wrote no database and gives no antenna figure after
+repair.
 
 Timing of the ninth pass's routed wires
 ---------------------------------------
