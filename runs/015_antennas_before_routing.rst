@@ -55,18 +55,20 @@ the final routes, three passes that reroute only the nets that they change
    * - before the new route
      - 143
      - 233
-   * - on the final routes, pass 1
+   * - on the final routes, pass 1 (1,111 nets rerouted after it)
      - 96
      - 161
-   * - pass 2 (1,111 nets rerouted)
+   * - pass 2 (91 nets rerouted after it)
      - 13
      - 16
-   * - pass 3 (91 nets rerouted)
+   * - pass 3
      - 0
      - 0
 
-The second repair left setup at -0.63 ns (TNS -5.24) and the overflow at
-zero, as before it. The stage now holds 410 diodes (233 on the eighth pass).
+The stage ended with setup at -0.633 ns (TNS -5.24), as the eighth pass's
+did (-0.633 ns, TNS -5.2), and its final route from scratch had no
+overflow. The overflow of the repair's own reroutes is not reported. The
+stage now holds 410 diodes (233 on the eighth pass).
 
 Smaller changes
 ---------------
@@ -126,15 +128,15 @@ Detailed routing of the ninth pass
 The ninth pass's router then came down to 120 after iteration 16, rose to
 230 in iteration 17 and reached zero after iteration 28, as the eighth's did
 (58, 35, 17, 15, 15, 15, 15, 15, 10, 10 and 0 after iterations 18 to 28).
-The stage took 17,895 s (4 h 58 min) at 12 threads, against 1 h 34 min at
-14 for the eighth pass (other runs shared the machine for about an hour of
-it). It converges more slowly than the eighth, and its late
-iterations run on one thread for most of their time (iteration 14: 31 min
-50 s of CPU in 30 min 8 s). At iteration 12, 185 of its 209 violations lay
-on Metal2, and 171 lay in two spots: above the east end of TB2 (x 800 to
-875 um, y 600 to 626 um, just over the macro's pin edge at 593.56 um, 107) and
-above the west end of TB3 (x 1,200 to 1,275 um, 64). These are the corners of
-the spine above TB2 and TB3 that the last two records found crowded.
+The stage took 17,895 s (4 h 58 min) at 12 threads, against 1 h 34 min at 14
+for the eighth pass (other runs shared the machine for about an hour of it).
+It converges more slowly than the eighth, and its late iterations run on one
+thread for most of their time (iteration 14: 31 min 50 s of CPU in 30 min 8
+s). At iteration 12, 185 of its 209 violations lay on Metal2, and 171 lay in
+two spots: above the east end of TB2 (x 800 to 875 um, y 600 to 626 um, just
+over the macro's pin edge at 593.56 um, 107) and above the west end of TB3
+(x 1,200 to 1,275 um, 64). These are the corners of the spine above TB2 and
+TB3 that the last two records found crowded.
 
 Reading those two spots on the ninth pass's global route database (script
 outside the repository): the cells there fill 53% and 47% of the area, with
@@ -144,12 +146,11 @@ the banks' write data selects (``o21ai``, ``nand2``, ``a21oi``), which stand
 at the spine end of each bank's pins. The net with the most violations,
 ``net33407`` (32 at iteration 12), is a repair buffer's output that takes
 one write data bit to the selects of all eight banks and to one scan input:
-its loads stand at (856, 620), (1277, 620), (902, 427) and (1272, 427)
-among others. So
-the crowding is in the wires, not the cells. Every write data bit crosses
-the spine to the selects of both columns and meets the banks' read data
-where it turns into the spine above TB2 and TB3. That is the next cause to
-work on.
+its loads stand at (856, 620), (1277, 620), (902, 427) and (1272, 427) among
+others. So the crowding is in the wires, not the cells. Every write data bit
+crosses the spine to the selects of both columns and meets the banks' read
+data where it turns into the spine above TB2 and TB3. That is the next cause
+to work on.
 
 Antennas after the ninth pass's route
 -------------------------------------

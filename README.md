@@ -8,15 +8,16 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Global route of build_s9d: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2](runs/xtc_layout.png)
+![Routed ninth pass: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2](runs/xtc_layout.png)
 
-The picture is the global route of the latest pass, the database that was
-then routed in detail to zero violations (`flow/render_layout.py` on a DEF
-of its `global_route.odb`, scripts of 2c4dd45): macros outlined and named,
+The picture is the latest pass's routed database, the ninth pass's before
+its antenna round (`flow/render_layout.py` on a DEF of its
+`detail_route_wires.odb`, scripts of 66c1cbc): macros outlined and named,
 standard cells coloured by unit (cells without a unit in their name take the
-unit of most of their neighbours), no routing or fill. The congestion map of
-the same run's first global route is `runs/congestion.png` (written by the
-global route stage with `flow/congestion_map.py`).
+unit of most of their neighbours), no routing, decap or fill. The congestion
+map in `runs/congestion.png` is the eighth pass's first global route
+(written by the global route stage with `flow/congestion_map.py`, scripts
+of 2c4dd45).
 
 The design is **not signed off**. The last full `signoff` run is the second
 pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
@@ -67,7 +68,7 @@ route on (`NUM_THREADS=12`).
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 59,837 after detailed placement, 64,769 at global route (54.97% and 58.53% utilization); sixth pass 53,123 and 58,697 | `make global_route`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Global routing overflow | 0 | 0 at the end of the stage and at its first route (seventh pass 137 and 28) | `make global_route`, eighth pass | 2c4dd45 |
-| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12) | `make route`, eighth and ninth pass, before their antenna rounds | 2c4dd45, 66c1cbc |
+| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12) | `make detail_route` on the eighth pass (before its antenna rounds, which that stage then held) and `make route` on the ninth | 2c4dd45, 66c1cbc |
 | Antenna nets after detailed routing | 0 | 50 on the ninth pass (repair on the final global routes), 103 on the eighth | `check_antennas` in the antenna stage, ninth and eighth pass | 66c1cbc, 2c4dd45 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
