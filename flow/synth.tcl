@@ -43,8 +43,13 @@ memory_map * xtc_twiddle_rom* %d
 # done, so each macro keeps its own registers at its pins.
 setattr -mod -set keep_hierarchy 1 xtc_sram_port*
 
-# State machines keep the RTL's encoding, so that every state register pairs with its RTL register.
+# Registers stay as the RTL writes them, so that each pairs with its RTL register: state machines keep
+# their encoding, and registers that hold equal values are not merged into one flop.
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$aldff}
 synth -top $top -flatten -booth -noabc -nofsm
+setattr -unset keep {t:$_*DFF*}
+opt_clean
 
 # flop names
 # Flops are named here after the RTL register they hold (u_engine.u_aux.aux_rdata[5]_reg). After the
