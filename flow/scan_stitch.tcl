@@ -35,6 +35,40 @@ proc first_stage {inst} {
   return [string match *.stage1_* [$inst getName]]
 }
 
+# A synchronizer's second stage follows its first on the chain. The first stage's output then feeds
+# only flops of its own clock, never a lock-up latch, which the crossing rules count as a second load.
+proc second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbpq* [[$load getMaster] getName]]} {
+      return $load
+    }
+  }
+  return "NULL"
+}
+set followers [dict create]
+foreach inst $order {
+  if {![first_stage $inst]} continue
+  set second [second_stage $inst]
+  if {$second ne "NULL" && ![first_stage $second]} {
+    dict set followers [$inst getName] $second
+  }
+}
+set moved [dict create]
+dict for {first second} $followers {
+  dict set moved [$second getName] 1
+}
+set paired_order {}
+foreach inst $order {
+  if {[dict exists $moved [$inst getName]]} continue
+  lappend paired_order $inst
+  if {[dict exists $followers [$inst getName]]} {
+    lappend paired_order [dict get $followers [$inst getName]]
+  }
+}
+set order $paired_order
+puts "synchronizer stages paired on the chains: [dict size $followers]"
+
 # cut into eight chains that differ by one flop at most
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
@@ -159,6 +193,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_flop "NULL"
   foreach flop $members {
     if {$previous_flop ne "NULL" && [clock_domain $previous_flop] ne [clock_domain $flop]} {
+      if {[first_stage $previous_flop]} {
+        error "chain $chain needs a lock-up latch after the synchronizer stage [$previous_flop getName]"
+      }
       set previous [add_lockup $previous $previous_flop $chain]
     }
     set scan_data [$flop findITerm SCD]
