@@ -16,6 +16,24 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_$corner.spef
 }
+# Nets whose extracted network falls into pieces are routed again. The router can join a wire to
+# the middle of another segment of its net, which the layout connects and the extraction does not.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set split_nets [dict create]
+set in_partial 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set in_partial 1
+  } elseif {[regexp {^Found } $line]} {
+    set in_partial 0
+  } elseif {$in_partial && [regexp {^ (\S+)$} $line -> pin]} {
+    dict set split_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+}
+puts "ECO $mode: [dict size $split_nets] nets with partial parasitics"
+
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -81,7 +99,8 @@ set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]}]
+  if {$unchanged && ![dict exists $split_nets $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
