@@ -131,6 +131,33 @@ foreach macro [$block getInsts] {
 }
 puts "SRAM pin registers placed: [llength $pin_registers]"
 
+# keep-outs at the spine end of the banks' pin edges
+# A bank's data nets turn into the spine at the corner of its pin edge, and the router's last
+# violations lay on Metal2 there, among the write data selects. No cell stands in that corner.
+set keepout_width [ord::microns_to_dbu 70.0]
+set keepout_height [ord::microns_to_dbu 35.0]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match *u_engine.u_tb* [$macro getName]]} continue
+  set box [$macro getBBox]
+  set west [expr {[$box xMin] == [[$block getCoreArea] xMin]}]
+  if {$west} {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {$x0 + $keepout_width}]
+  } else {
+    set x1 [expr {[$box xMin] - $halo}]
+    set x0 [expr {$x1 - $keepout_width}]
+  }
+  if {[$macro getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $keepout_height}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $keepout_height}]
+  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "keep-out beside %s: %.1f %.1f %.1f %.1f" [$macro getName] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
