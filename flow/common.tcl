@@ -171,6 +171,23 @@ proc route_in_detail {drc_report args} {
   return [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 }
 
+# Diodes on the nets over the antenna ratio
+# The spares' tie nets are dont_touch, and a diode cannot join such a net (ODB-0373), so they are
+# released for the repair alone.
+proc repair_antenna_diodes {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas sg13g2_antennanp {*}$args
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # Antenna repair on routed wires. Decap and filler close every gap before routing, so a diode finds no
 # site: each round takes them out, puts diodes beside the gates of the nets over the ratio, fills the
 # rows again and routes what changed. Returns the antenna nets and router violations left.
@@ -178,19 +195,7 @@ proc repair_routed_antennas {antenna_report drc_report violations} {
   set antenna_nets [antenna_net_count $antenna_report]
   for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
     remove_fillers
-    # The spares' tie nets are dont_touch, and a diode cannot join such a net (ODB-0373), so they are
-    # released for the repair alone.
-    set held {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isDoNotTouch]} {
-        lappend held $net
-        $net setDoNotTouch 0
-      }
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    foreach net $held {
-      $net setDoNotTouch 1
-    }
+    repair_antenna_diodes -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

@@ -40,13 +40,13 @@ report_checks -path_delay min -corner fast -format end -group_path_count 5
 # times (20% margin, one pass before the new route). So a second repair follows on the final routes,
 # three passes with a 30% margin, each rerouting only the nets that it changed.
 unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
+repair_antenna_diodes -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
 check_placement -verbose
 global_connect
 utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion_final.rpt -verbose
 set route_log [utl::teeStringEnd]
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
+repair_antenna_diodes -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
