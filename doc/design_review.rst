@@ -6,7 +6,7 @@ worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
 found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
-sixth L23 to L26, the seventh L27 and the eighth L28. Each row gives the
+sixth L23 to L26, the seventh L27, the eighth L28 and the ninth L29 to L32. Each row gives the
 failing case, its severity, what we changed (or why nothing), and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -469,3 +469,53 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        left 50 nets over the ratio, 22 of them in one name range that holds
        pass-through bus bits); sign-off ``antenna`` once a pass reaches a
        GDS.
+   * - L29
+     - Sign-off's crossings check on the ninth pass failed on the ring
+       node's request synchronizer: its first stage fed a lock-up latch
+       (``scan_lockup_6_25``) besides its second stage. The chain passed
+       from the ring tree to the core tree right after the first stage, so
+       the latch was put there, and the crossing rules count its D pin as a
+       second load. Lock-up latches came in after the second pass, the last
+       run that checked crossings.
+     - medium
+     - The stitch puts each synchronizer's second stage right after its
+       first on the chain (8 pairs), so that a first stage feeds only its
+       second stage's D and SCD, and stops with an error if a lock-up latch
+       would still follow a first stage.
+     - Sign-off ``crossings`` on the next pass;
+       ``runs/016_ninth_pass_at_signoff.rst``.
+   * - L30
+     - Sign-off's rtl check on the ninth pass found 69 RTL registers
+       without a flop of their own and could not prove the next states of
+       1,898 registers that they feed. Yosys had merged registers that hold
+       equal values (``u_engine.u_control.x_q[1]`` into ``issue_op[24]``,
+       the lane's ``mode`` and ``clear_pairs`` bits into the other lane's)
+       and set constant bits as constants.
+     - medium
+     - Flops carry keep through ``synth``, which stops the merges, and lose
+       it before unused ones are cleaned: 8,006 flops instead of 7,955.
+       22 registers stay without a flop, all constant bits; 16 of them are
+       under ``[[retimed]]`` already.
+     - Sign-off ``rtl`` on the next pass (not yet run on the new
+       synthesis).
+   * - L31
+     - Sign-off's parasitics check on the ninth pass found one net
+       (``net36347``) whose extracted network is in two pieces: a diode's
+       via joins the middle of a Metal2 segment of its net, which the layout
+       connects (routing and LVS pass) and the extraction does not.
+     - low
+     - Each ECO round reads ``report_parasitic_annotation`` on its
+       extracted parasitics and routes the nets with partial parasitics
+       again, with the nets that it changes.
+     - Sign-off ``parasitics`` on the next pass; the ECO log's count.
+   * - L32
+     - The router's last violations on the eighth and ninth passes lay on
+       Metal2 at the corners where the banks' data nets turn into the
+       spine, above the pin edges of TB2 and TB3; the late iterations ran
+       on one thread and the ninth pass's route took 4 h 58 min. Each
+       repair round on the routed wires went back to the same spots.
+     - medium
+     - Hard keep-outs of 70 x 35 um at the spine end of each transform
+       bank's pin edge.
+     - ``runs/016_ninth_pass_at_signoff.rst`` (the router with the
+       keep-outs, on the ninth pass's synthesis).

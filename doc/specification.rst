@@ -621,6 +621,12 @@ Antenna diodes         0           250           395           from the global r
 Total                  60,407      65,691        58,697
 =====================  ==========  ============  ============  ==========================================
 
+Synthesis keeps registers that hold equal values apart, so that each pairs
+with its RTL register (review finding L30), which adds 51 flops. The tenth
+pass (37c513b) has 65,412 cells at its global route: 40,711 gates, 8,006
+flops, 2,093 ties, 10,474 repair buffers, 2,926 clock tree cells, 632 spare
+cells, 38 lock-up latches and 532 diodes.
+
 Gates by unit at the global route, where a gate without a unit in its name
 counts with the unit of most of its neighbours: bin processor 20,989,
 engine crossbar, control and bank ports 12,291, butterflies 2,202 and 2,216,
@@ -751,7 +757,8 @@ Scan chains pass between the core clock tree and the ring node's tree wherever
 the placement order takes them. At each such step the flow puts a lock-up
 latch (sg13g2_dllrq_1, open while the launching clock is low) between the two
 flops, which holds the data for half a shift cycle whatever the skew between
-the trees.
+the trees. A synchronizer's second stage always follows its first on the
+chain, so that no lock-up latch loads a first stage (review finding L29).
 
 SRAM timing
 ~~~~~~~~~~~
