@@ -621,3 +621,23 @@ before the clock tree, with no timing read.
      - 61,661 after iteration 0
      - 65,452, 1,122,693
      - ``015_antennas_before_routing.rst``
+   * - ninth pass at sign-off, routed wires without antenna round or ECO (``build_s11b``)
+     - 4427850 from the finishing stage on, on the ninth pass's routed wires
+     - filled GDS, hand-off views and a full sign-off run
+     - -0.754 (sign-off)
+     - -5.82
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0 (sign-off, 862 rules and density)
+     - 64,946, 1,112,692
+     - ``016_ninth_pass_at_signoff.rst``
+   * - keep-outs at the banks' pin corners, routed (``build_s11c``)
+     - ``build_s10c``'s global route, routed with the scripts of 4427850
+     - detailed routing to zero
+     - -0.199 (global route)
+     - -0.75
+     - +0.028 (global route)
+     - 0
+     - 0 after iteration 11 (7,779 s)
+     - 65,452, 1,122,693
+     - ``016_ninth_pass_at_signoff.rst``
