@@ -482,8 +482,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        first on the chain (8 pairs), so that a first stage feeds only its
        second stage's D and SCD, and stops with an error if a lock-up latch
        would still follow a first stage.
-     - Sign-off ``crossings`` on the next pass;
-       ``runs/016_ninth_pass_at_signoff.rst``.
+     - Sign-off ``crossings`` on the tenth pass's global route database:
+       12 of 12 (``runs/016_ninth_pass_at_signoff.rst``).
    * - L30
      - Sign-off's rtl check on the ninth pass found 69 RTL registers
        without a flop of their own and could not prove the next states of
@@ -496,8 +496,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        it before unused ones are cleaned: 8,006 flops instead of 7,955.
        22 registers stay without a flop, all constant bits; 16 of them are
        under ``[[retimed]]`` already.
-     - Sign-off ``rtl`` on the next pass (not yet run on the new
-       synthesis).
+     - Sign-off ``rtl`` on the tenth pass's global route database: pass,
+       431 of 27,955 compare points on random cycles.
    * - L31
      - Sign-off's parasitics check on the ninth pass found one net
        (``net36347``) whose extracted network is in two pieces: a diode's
@@ -517,5 +517,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
      - medium
      - Hard keep-outs of 70 x 35 um at the spine end of each transform
        bank's pin edge.
-     - ``runs/016_ninth_pass_at_signoff.rst`` (the router with the
-       keep-outs, on the ninth pass's synthesis).
+     - ``runs/016_ninth_pass_at_signoff.rst``: with the keep-outs the
+       ninth pass's design routed to zero after iteration 12 instead of 28,
+       but on the tenth pass the violations gathered just east of them,
+       where the spine part of C1 is full (L27). Open.

@@ -64,9 +64,9 @@ the second pass's and which nothing failed under any more::
      - 85.6 mW
      - 81.4 mW
 
-The drop is more than twice the second pass's. That pass's grid had via
-stacks of more cuts, which the eighth pass reduced to two a level (L27),
-and the figure stays inside the limit, so it was not read further.
+The drop is more than twice the second pass's. The grid has changed since
+(the eighth pass keeps its via stacks to two cuts a level, L27), and the
+figure stays inside the limit, so its cause was not read.
 
 The worst setup path runs from ``u_engine.u_control.pipe_op[4]_26__reg``
 through a ``nand2_1`` that drives 243 fF (1.78 ns) and an ``a21oi_1`` that
@@ -86,7 +86,9 @@ stage, so the stitch put a lock-up latch there. Lock-up latches came in with
 the third pass, and no run since the second had checked crossings. The
 stitch now puts each synchronizer's second stage right after its first (8
 pairs) and stops if a lock-up latch would still follow a first stage
-(89d20fa, L29).
+(89d20fa, L29). On the tenth pass's global route database the crossings
+check passes, 12 of 12, and structure (38 listed latches), equivalence
+and size pass with it.
 
 Registers against the RTL. 69 RTL registers had no flop of their own, and
 the check could not prove the next states of the 1,898 registers that they
@@ -104,8 +106,12 @@ and 50,534 cells instead of 50,297, and 22 of the 69 registers still have no
 flop. Those are bits that ``opt_dff`` sets as constants whatever the keep;
 16 of them are under ``[[retimed]]`` already, and the other six
 (``aux_req[89]``, ``[105]``, ``[121]``, ``[138]`` and the butterflies'
-``multiplicand[17]``) were not read. The check has not run on the new
-synthesis.
+``multiplicand[17]``) were not read. On the tenth pass's global route
+database (``signoff run --only rtl``, with it standing in for the final
+database) the check passes::
+
+    PASS  rtl          7 of 7 items passed, 288 s
+            note: not a full proof: 431 of 27955 compare points rest on 20000 random cycles (u_binproc.g_lane[0].u_lane.u_multiplier.sum[0]_16_, ...)
 
 Parasitics. One net had partial parasitics::
 
@@ -139,7 +145,15 @@ The first ECO round (``func``) found 1 net with partial parasitics, and
 before its repair slow setup -0.910 ns (TNS -11.76) and fast hold -0.019 ns
 on the extracted wires with the capacitance scales of sign-off. Sizing took
 setup to -0.189 ns (13 cells up, 24 pin swaps), and 109 hold buffers went
-in. It rerouted 630 nets.
+in. It rerouted 630 nets. Its router went 10,628, 1,565, 1,438, 546, 469,
+366, 333, 253, 241, 220, 127 and 126 violations after iterations 0 to 11;
+the report after iteration 8 puts them on Metal2 at the spine's corners
+above TB4 and TB2 (x 800 to 1,000 um, y 400 to 700 um) and on Metal4 in y
+500 to 600 um over the macro columns. Iteration 12 ran on one thread for
+over an hour, and the landing stopped it, so the ``shift`` and
+``mbist`` rounds, the GDS and a sign-off run of this chain did not follow.
+The repair's -0.189 ns is the timer's figure before the route, with wire
+load models on the nets that it buffered (EST-0027), not a routed figure.
 
 Keep-outs at the banks' pin corners
 -----------------------------------
@@ -173,10 +187,23 @@ synthesis) was routed in full as ``build_s11c`` (``NUM_THREADS=8``):
      - 597
      - 235
      - 118
-     - 0 after 11
+     - 0 after 12
      - 7,779 s at 8 threads
 
 The keep-outs are now in the placement (37c513b, L32).
+
+On the tenth pass (below) the router did less well: 62,665, 19,248,
+19,006, 4,785 and 2,767 violations after iterations 0 to 4. Its report after
+iteration 4 puts them on Metal2 just east of the keep-outs (533 in x 900 to
+1,000 um, y 600 to 700 um, against 49 there on the trial) and at the
+other corners. Standard-cell area in 50 x 35 um windows of the spine from
+TB2's pin edge up (y 595 to 700 um) reads 60% to over 100% on all three
+global routes (ninth pass, trial, tenth pass). In the windows at the pin
+edge (y 595 to 630 um) from x 890 to 1,140 um, the tenth pass holds 75% to
+85% and the trial 57% to 78%; one row up both hold 68% to 99%. So the
+keep-outs move cells off the corner, but the spine part of C1 is full (the
+fence overlap behind L27), and the crowd can settle next to them. One
+routed trial is not enough to call the tail fixed.
 
 Tenth pass
 ----------
@@ -194,11 +221,13 @@ does the same (the shared procedure of 60641fc). The stage then ended with
 no overflow, setup -0.651 ns (TNS -6.17) and hold +0.023 ns, 65,412 cells
 (1,119,189 um2, 58.76%), 38 lock-up latches and 8 synchronizer pairs on the
 chains. The earlier stages were not run again for that fix, which does not
-touch them.
+touch them. Its router went 62,665, 19,248, 19,006, 4,785, 2,767, 1,723,
+1,362, 1,197, 955 and 770 violations after iterations 0 to 9, the last
+read before the landing stopped it.
 
 Not done
 --------
 
-The tenth pass's route, antenna round, ECO and sign-off; the rtl check on
-the new synthesis; the six constant registers without a ``[[retimed]]``
-entry.
+The tenth pass's route, antenna round, ECO and sign-off (its rtl check
+ran on the global route's database only); the reason of the six constant
+registers without a ``[[retimed]]`` entry.

@@ -638,6 +638,26 @@ before the clock tree, with no timing read.
      - -0.75
      - +0.028 (global route)
      - 0
-     - 0 after iteration 11 (7,779 s)
+     - 0 after iteration 12 (7,779 s)
      - 65,452, 1,122,693
+     - ``016_ninth_pass_at_signoff.rst``
+   * - ninth pass, antenna stage and ECO (``build_s11a``)
+     - 4427850 for the antenna stage, the ECO script of 50f689f
+     - antenna stage to zero; ECO ``func`` round's route stopped in its thirteenth iteration
+     - -0.910 (extracted, before the ECO's repair)
+     - -11.76
+     - -0.019 (extracted, fast)
+     - 0
+     - 0 after the antenna stage (8,267 s); 126 after the ECO route's twelfth iteration
+     - 64,999, 1,112,980 (after the antenna stage)
+     - ``016_ninth_pass_at_signoff.rst``
+   * - tenth pass (``build_s11e``)
+     - 37c513b from synthesis, with 60641fc's antenna fix at the global route
+     - detailed routing, stopped by the landing
+     - -0.651 (global route)
+     - -6.17
+     - +0.023 (global route)
+     - 0
+     - 770 after iteration 9 (the last read)
+     - 65,412, 1,119,189
      - ``016_ninth_pass_at_signoff.rst``

@@ -19,25 +19,26 @@ map in `runs/congestion.png` is the eighth pass's first global route
 (written by the global route stage with `flow/congestion_map.py`, scripts
 of 2c4dd45).
 
-The design is **not signed off**. The last full `signoff` run is the second
-pass's (99e3aee), which fails on routing, antenna, drc, lvs, slack, clocks and
-electrical (`runs/007_second_pass.rst`, `signoff/pending`). The eighth pass
-(scripts of 2c4dd45 from the power grid on,
-`runs/014_band_crossings_and_regions.rst`) was the first since then whose
-router converged: zero violations after 28 iterations, from a global route
-with no overflow and setup at -0.633 ns (TNS -5.2). Its first antenna round
-(103 nets over the ratio) started the router again at 6,925 violations. The
-ninth pass (scripts of 66c1cbc from the global route on,
-`runs/015_antennas_before_routing.rst`) therefore repairs antennas a second
-time on the final global routes, which leaves none over the ratio there
-(design review L28). Its router reached zero violations after 28
-iterations (4 h 58 min at 12 threads), and 50 nets were then over the
-ratio (103 on the eighth pass). Twenty-two of them are in one name range,
-and the five of those that we read are pass-through bus bits, which run
-1,560 um on Metal4 from the input buffers to the registers at the south
-edge. Its antenna round, the ECO, the GDS and a sign-off run have not
-been completed, so the hand-off views in `views/` are still the second
-pass's.
+The design is **not signed off**. The last full `signoff` run is the ninth
+pass's routed wires, taken through fill, GDS and the hand-off views without
+their antenna round and ECO (`runs/016_ninth_pass_at_signoff.rst`, scripts
+of 4427850 after the route). It gives SIGNOFF FAIL, but routing, DRC (862
+rules and density), LVS, clocks, IR drop, power, the gate-level bench and
+equivalence all pass there, where the second pass (99e3aee) failed on
+routing, DRC, LVS and clocks. Open on that run: setup -0.754 ns at the slow
+corner in `func` and `mbist` (17 endpoints, hold met everywhere), 50
+antenna nets and 2 slew pins, which the antenna and ECO stages are for; and
+three new failures, each now fixed in the flow (design review L29 to L31): a
+lock-up latch behind a synchronizer's first stage on a scan chain
+(`crossings`), registers that synthesis merged with equal ones, which the
+`rtl` check cannot pair with the RTL, and one net whose extracted network is
+in two pieces (`parasitics`). The first two checks pass on the tenth pass's
+global route database. Keep-outs at the
+banks' pin corners (L32) took the router's slow tail away on one run (the
+ninth pass's design routed to zero after iteration 12 instead of 28), but on
+the tenth pass the violations gathered just beside them. The tenth pass
+holds all of these, and the hand-off views in `views/` are still the
+second pass's.
 
 ## Targets and results
 
@@ -56,36 +57,41 @@ floorplan and scan replacement, whose scripts are unchanged
 (`NUM_THREADS=6` to the global route, 14 for the router); a run of 6cbe96c
 from synthesis gave the same figures through the global route, and "ninth
 pass" is that run's clock tree with the scripts of 66c1cbc from the global
-route on (`NUM_THREADS=12`).
+route on (`NUM_THREADS=12`). "Ninth pass at sign-off" is the ninth pass's
+routed wires taken as the antenna and ECO stages' output, then the scripts
+of 4427850 from the finishing stage to the hand-off views (`NUM_THREADS=4`)
+and `signoff run signoff/xtc.toml -j 5`; "tenth pass" is the scripts of
+37c513b from synthesis with the global route's antenna fix of 60641fc
+(`NUM_THREADS=4` to the global route, 8 for the router).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 5863516 |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 5863516 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants` in CI | 5863516 |
-| Utilization at the scanned netlist | 53% +/- 1 | 53.10% on the sixth pass, 53.81% on the seventh trial (its synthesis maps for delay) | `make place` | 86b5926, 5863516 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, ninth pass at sign-off (and in CI) | 4427850 |
+| Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 59,837 after detailed placement, 64,769 at global route (54.97% and 58.53% utilization); sixth pass 53,123 and 58,697 | `make global_route`, eighth and sixth pass | 2c4dd45, 86b5926 |
-| Global routing overflow | 0 | 0 at the end of the stage and at its first route (seventh pass 137 and 28) | `make global_route`, eighth pass | 2c4dd45 |
-| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12) | `make detail_route` on the eighth pass (before its antenna rounds, which that stage then held) and `make route` on the ninth | 2c4dd45, 66c1cbc |
-| Antenna nets after detailed routing | 0 | 50 on the ninth pass (repair on the final global routes), 103 on the eighth | `check_antennas` in the antenna stage, ninth and eighth pass | 66c1cbc, 2c4dd45 |
+| Cells as placed | about 31,000 (corrected in the specification) | 65,412 at the tenth pass's global route (58.76% utilization); eighth pass 59,837 after detailed placement and 64,769 at global route | `make global_route`, tenth and eighth pass | 37c513b, 2c4dd45 |
+| Global routing overflow | 0 | 0 at the end of the stage on the tenth pass; eighth pass 0 there and at its first route (seventh pass 137 and 28) | `make global_route`, tenth and eighth pass | 37c513b, 2c4dd45 |
+| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12); 0 after iteration 12 on the ninth pass's design with keep-outs at the banks' pin corners (7,779 s at 8 threads) | `make detail_route` on the eighth pass (before its antenna rounds, which that stage then held), `make route` on the ninth and on the keep-out trial | 2c4dd45, 66c1cbc, 4427850 |
+| Antenna nets after detailed routing | 0 | 0 after the ninth pass's antenna stage (50 before it, 52 and 1 diodes); 103 on the eighth pass before its round | `check_antennas` in the antenna stage, ninth and eighth pass | 4427850, 2c4dd45 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
-| Setup and hold after the global route's repair, func | met | -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns; sixth pass -0.514 ns (TNS -34.4), +0.027 ns | `make global_route`, eighth, seventh and sixth pass | 2c4dd45, 7c339d1, 86b5926 |
+| Setup and hold after the global route's repair, func | met | -0.651 ns (TNS -6.17), +0.023 ns on the tenth pass; eighth pass -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns | `make global_route`, tenth, eighth and seventh pass | 37c513b, 2c4dd45, 7c339d1 |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
-| Scan chains | 8, balanced within one flop | 8 of 994 or 995 (7,955 flops), 30 lock-up latches (18 on the sixth pass) | `make scan_stitch`, eighth pass | 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks, electrical open | `signoff run signoff/xtc.toml --record`, second pass | 99e3aee |
-| Setup, slow corner, func / mbist / shift | met | -0.664 / -0.664 / +14.65 ns | sign-off `slack`, second pass | 99e3aee |
-| Hold, func and mbist / shift, slow, typical, fast | met | +0.093, +0.044, +0.008 / -0.602, -0.558, -0.476 ns | sign-off `slack`, second pass | 99e3aee |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 368 ps on 68 ring-node pins; 0.372 ns func, 0.816 ns shift | sign-off `clocks`, second pass | 99e3aee |
-| Slew and capacitance, slow corner | none over | 5 slew pins, 4 capacitance pins (8 in shift) | sign-off `electrical`, second pass | 99e3aee |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 0.47%, VSS 0.42% (85.6 mW) | sign-off `ir`, `power`, second pass | 99e3aee |
-| Router violations, antenna nets, DRC, LVS | 0 | 612, 97, 37, 2 shorts | sign-off, second pass | 99e3aee |
-| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, every register paired, 12 of 12 | sign-off, second pass | 99e3aee, c2b593a |
-| Own checks | pass | 5 of 5 on the second pass (scan shift, four-state reset, utilization, spares, decap); TopMetal2 spacing passes there too (0 lines over 5 um, closest 3.05 um) | `make own-checks`, second pass | 99e3aee, afd000c |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 17 ps | `make check-model-arcs`, second pass | fe2d470 |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed | `check_abstract.tcl`, second pass | fe2d470 |
+| Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
+| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: rtl, crossings, parasitics, rebuilt, record failed; antenna, slack, electrical open; routing, drc, lvs and clocks pass but their old pending rows fail | `signoff run signoff/xtc.toml`, ninth pass at sign-off | 4427850 |
+| Setup, slow corner, func / mbist / shift | met | -0.754 (17 endpoints, TNS -5.82) / -0.754 / +15.428 ns, before the ECO | sign-off `slack`, ninth pass at sign-off | 4427850 |
+| Hold, func / mbist / shift, slow, typical, fast | met | +0.168, +0.101, +0.041 / +0.214, +0.119, +0.041 / +0.168, +0.101, +0.041 ns | sign-off `slack`, ninth pass at sign-off | 4427850 |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 127.9 ps; 0.280 ns on `clk` at the slow corner | sign-off `clocks`, ninth pass at sign-off | 4427850 |
+| Slew and capacitance, slow corner | none over | 2 slew pins in every mode (`_52903_/B1` 2.636 ns against 2.507), no capacitance pin, before the ECO | sign-off `electrical`, ninth pass at sign-off | 4427850 |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.114%, VSS 0.756% (81.4 mW) | sign-off `ir`, `power`, ninth pass at sign-off | 4427850 |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 50 (before the antenna round), 0, clean | sign-off, ninth pass at sign-off | 4427850 |
+| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, 69 RTL registers without a flop (1,898 next states unproven), 11 of 12 (a lock-up latch behind a synchronizer's first stage) | sign-off, ninth pass at sign-off | 4427850 |
+| Own checks | pass | 7 of 7 on the ninth pass at sign-off (scan shift, scan coverage, four-state reset, utilization, spares, decap, TopMetal2 spacing: 0 lines over 5 um, closest 3.05 um) | `make own-checks`, ninth pass at sign-off | 4427850 |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 17.7 ps (slow, `rd_ready` clock to output) | `make check-model-arcs`, ninth pass at sign-off | 4427850 |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, ninth pass at sign-off | 4427850 |
 | MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the second pass's netlist | `tb/run_mbist_faults.sh` | afd000c |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
@@ -96,7 +102,8 @@ the repository.
 Closed: the specification with its floorplan, clocking and corrected size, the
 interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
-the sixth, L27 from the seventh), the bit-exact model and its tests, the full
+the sixth, L27 from the seventh, L28 from the eighth, L29 to L32 from the
+ninth), the bit-exact model and its tests, the full
 RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
 separator's adders (L19) and the subtractor's queue heads (L22, proven equal
 by `make proof`), the self-checking testbench (bench, coverage and mutants
@@ -121,52 +128,54 @@ eighth pass gives no band buffer to a channel point beside the spine and keeps
 the power grid's via stacks to two cuts a level (L27), and its router reached
 zero violations. The ninth repairs antennas again on the final global routes
 (L28). Routing and its antenna rounds are separate stages, and the ECO locks
-the cells that its repair leaves unchanged while it legalizes.
+the cells that its repair leaves unchanged while it legalizes. The ninth
+pass's routed wires passed routing, DRC, LVS, clocks, IR drop and the own
+checks at sign-off. Since then a synchronizer's second stage follows its
+first on the scan chains (L29), synthesis keeps registers that hold equal
+values apart (L30), the ECO routes nets with partial parasitics again (L31),
+and keep-outs stand at the banks' pin corners (L32, still open).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The chain after detailed routing: the ninth pass routed to zero
-  violations, but its antenna round (50 nets), the three ECO rounds, the
-  GDS, the hand-off views and a full sign-off run have not been completed.
-  A repair round on routed wires starts the router again from thousands of
-  violations (6,925 on the eighth pass), so the antennas are now repaired on
-  the final global routes (L28). That left 50 nets after routing, 22 of
-  them in one name range with ratios up to 1,341 against 200 (the five that
-  we read are pass-through bus bits of about 1,560 um on Metal4).
-- The router's tail: its last violations lie on Metal2 at the spine's
-  corners just over the pin edges of TB2 and TB3, where the banks' data
-  nets turn into the spine, and its late iterations run on one thread (the
-  ninth pass's route took 4 h 58 min). A trial with keep-outs there was
-  stopped after the router's first iteration.
+- No pass has yet been signed off with its antenna round and ECO. On the
+  ninth pass the antenna stage left no net over the ratio and the router
+  at zero (52 and 1 diodes, 8,267 s, one router iteration of 1 h 56 min on
+  one thread at the old pin corners), and its ECO's `func` round sized
+  setup from -0.910 to -0.189 ns on the extracted wires before its route
+  (`runs/016_ninth_pass_at_signoff.rst`). That round's route came down to
+  126 violations after 12 iterations, and the thirteenth ran on one thread
+  for over an hour until it was stopped for the landing, so its `shift` and
+  `mbist` rounds, the GDS and a sign-off run did not follow.
+- The router's tail (L32): its last violations lie on Metal2 where the
+  banks' data nets turn into the spine above TB2 and TB3, and the late
+  iterations run on one thread. Keep-outs at those corners routed the ninth
+  pass's design to zero after iteration 12 instead of 28, but on the tenth
+  pass 533 of 2,767 violations after iteration 4 lay just east of the
+  keep-out above TB2, where the spine part of C1 is full.
+- The tenth pass (scripts of 37c513b, with the global route's antenna fix
+  of 60641fc) holds the fixes for `crossings`, `rtl` and `parasitics`.
+  Sign-off's `crossings`, `rtl`, `structure`, `equiv` and `size` pass on
+  its global route database; `parasitics` needs its routed wires. Its
+  global route has no overflow, setup -0.651 ns (TNS -6.17) and hold
+  +0.023 ns, with 65,412 cells; its route, antenna round, ECO and sign-off
+  have not run to the end.
+- Registers against the RTL: with equal registers kept apart, the `rtl`
+  check passes on the tenth pass's global route database, with 431 of
+  27,955 compare points resting on random cycles. Twenty-two RTL registers
+  still have no flop, all of them bits that synthesis sets as constants;
+  sixteen are under `[[retimed]]`, and the other six (`aux_req[89]`,
+  `[105]`, `[121]`, `[138]` and both butterflies' `multiplicand[17]`) were
+  not read.
+- Utilization at the scanned netlist is 53.96% on the tenth pass (target
+  53% +/- 1), since synthesis keeps 51 more flops.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
-  79% and 75% of their row area at the eighth pass's global route. Trials that removed the
-  overlap either split the engine across the spine (fences by side, overflow
-  1,268), put cells on the neck's macros (one engine fence), let the units
-  leave their bands (a second placement without fences) or lengthened the
-  wires by 12% and lost setup (regions that do not overlap, -0.928 ns at the
-  global route).
-- Setup: the ninth pass's routed wires, extracted, give -0.904 ns (TNS
-  -11.3) at the slow corner in `func` and `mbist` and fast hold of -0.017 ns
-  in every mode, before its antenna round and ECO
-  (`runs/015_antennas_before_routing.rst`, 66c1cbc). The eighth pass's
-  global route ended at -0.633 ns (TNS -5.2). The
-  worst path runs from the engine's operation pipeline to a crossbar sum
-  through a `nand2_1` that drives 0.231 pF, which the ECO's sizing is meant
-  to repair. A run that differs only in the place of 40 band buffers ended
-  at -0.124 ns (TNS -0.70), which we take as the spread of the global
-  route's repair. The second pass's ECO repaired -0.664 to -0.253 ns on
-  extracted parasitics.
-- Everything that sign-off judges on a layout (routing, antenna, DRC, LVS,
-  slack, clocks, electrical) still stands at the second pass's figures until a
-  GDS of a later pass exists: shift hold -0.602 ns, ring clock slew 368 ps, 97
-  antenna nets, 612 router violations. The fixes for shift hold (lock-up
-  latches, +0.049 ns after the sixth pass's tree), the ring clock and the
-  antennas are in the flow but unproven at sign-off. The ECO stage now
-  repairs in three rounds, `func`, `shift` and `mbist`; its `func` round
-  sized setup from -0.840 to -0.253 ns on the second pass's database with
-  the current constraints, and the three rounds have not yet run on a
-  routed database of a later pass.
+  79% and 75% of their row area at the eighth pass's global route. Trials
+  that removed the overlap either split the engine across the spine (fences
+  by side, overflow 1,268), put cells on the neck's macros (one engine
+  fence), let the units leave their bands (a second placement without
+  fences) or lengthened the wires by 12% and lost setup (regions that do not
+  overlap, -0.928 ns at the global route).
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
@@ -174,9 +183,7 @@ Open, each with its figure in `signoff/pending` or above:
   (Metal2, 3) from signal wires; on the second pass's worst paths the fill is
   estimated to cost 0.17 ns, mostly from Metal4 fill over Metal3 wires
   (integration notes, section on fill and timing).
-- The `rtl` check rests on random cycles for 415 compare points behind 32
-  constant aux-queue bits (`[[retimed]]` in `signoff/xtc.toml`).
-- Mutant survivors: seven (0, 6, 11, 95, 100, 102 and 110), each with its reason in `tb/README.md`.
+- Mutant survivors: eight (0, 6, 11, 95, 100, 102, 108 and 110), each with its reason in `tb/README.md`. Mutant 108 is equivalent to the design.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
