@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_$corner.spef
 }
+
 # Nets whose extracted network falls into pieces are routed again. The router can join a wire to
 # the middle of another segment of its net, which the layout connects and the extraction does not.
 sta::redirect_string_begin
