@@ -146,11 +146,12 @@ before its repair slow setup -0.910 ns (TNS -11.76) and fast hold -0.019 ns
 on the extracted wires with the capacitance scales of sign-off. Sizing took
 setup to -0.189 ns (13 cells up, 24 pin swaps), and 109 hold buffers went
 in. It rerouted 630 nets. Its router went 10,628, 1,565, 1,438, 546, 469,
-366, 333, 253, 241, 220, 127 and 126 violations after iterations 0 to 11;
+366, 333, 253, 241, 220, 127, 126 and 121 violations after iterations 0 to
+12;
 the report after iteration 8 puts them on Metal2 at the spine's corners
 above TB4 and TB2 (x 800 to 1,000 um, y 400 to 700 um) and on Metal4 in y
 500 to 600 um over the macro columns. Iteration 12 ran on one thread for
-over an hour, and the landing stopped it, so the ``shift`` and
+over an hour, and the landing stopped iteration 13, so the ``shift`` and
 ``mbist`` rounds, the GDS and a sign-off run of this chain did not follow.
 The repair's -0.189 ns is the timer's figure before the route, with wire
 load models on the nets that it buffered (EST-0027), not a routed figure.
@@ -222,8 +223,8 @@ no overflow, setup -0.651 ns (TNS -6.17) and hold +0.023 ns, 65,412 cells
 (1,119,189 um2, 58.76%), 38 lock-up latches and 8 synchronizer pairs on the
 chains. The earlier stages were not run again for that fix, which does not
 touch them. Its router went 62,665, 19,248, 19,006, 4,785, 2,767, 1,723,
-1,362, 1,197, 955 and 770 violations after iterations 0 to 9, the last
-read before the landing stopped it.
+1,362, 1,197, 955, 770 and 404 violations after iterations 0 to 10, and
+the landing stopped it in iteration 11.
 
 Not done
 --------

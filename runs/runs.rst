@@ -643,12 +643,12 @@ before the clock tree, with no timing read.
      - ``016_ninth_pass_at_signoff.rst``
    * - ninth pass, antenna stage and ECO (``build_s11a``)
      - 4427850 for the antenna stage, the ECO script of 50f689f
-     - antenna stage to zero; ECO ``func`` round's route stopped in its thirteenth iteration
+     - antenna stage to zero; ECO ``func`` round's route stopped in iteration 13
      - -0.910 (extracted, before the ECO's repair)
      - -11.76
      - -0.019 (extracted, fast)
      - 0
-     - 0 after the antenna stage (8,267 s); 126 after the ECO route's twelfth iteration
+     - 0 after the antenna stage (8,267 s); 121 after the ECO route's iteration 12
      - 64,999, 1,112,980 (after the antenna stage)
      - ``016_ninth_pass_at_signoff.rst``
    * - tenth pass (``build_s11e``)
@@ -658,6 +658,6 @@ before the clock tree, with no timing read.
      - -6.17
      - +0.023 (global route)
      - 0
-     - 770 after iteration 9 (the last read)
+     - 404 after iteration 10
      - 65,412, 1,119,189
      - ``016_ninth_pass_at_signoff.rst``

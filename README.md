@@ -143,8 +143,8 @@ Open, each with its figure in `signoff/pending` or above:
   one thread at the old pin corners), and its ECO's `func` round sized
   setup from -0.910 to -0.189 ns on the extracted wires before its route
   (`runs/016_ninth_pass_at_signoff.rst`). That round's route came down to
-  126 violations after 12 iterations, and the thirteenth ran on one thread
-  for over an hour until it was stopped for the landing, so its `shift` and
+  121 violations after 13 iterations, the last of them over an hour on one
+  thread, and the landing stopped it in the fourteenth, so its `shift` and
   `mbist` rounds, the GDS and a sign-off run did not follow.
 - The router's tail (L32): its last violations lie on Metal2 where the
   banks' data nets turn into the spine above TB2 and TB3, and the late
