@@ -8,11 +8,11 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Routed ninth pass: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2](runs/xtc_layout.png)
+![Tenth pass at its global route: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
-The picture is the latest pass's routed database, the ninth pass's before
-its antenna round (`flow/render_layout.py` on a DEF of its
-`detail_route_wires.odb`, scripts of 66c1cbc): macros outlined and named,
+The picture is the latest pass's placed database, the tenth pass's at its
+global route (`flow/render_layout.py` on a DEF of its `global_route.odb`,
+scripts of 37c513b with 60641fc's antenna fix): macros outlined and named,
 standard cells coloured by unit (cells without a unit in their name take the
 unit of most of their neighbours), no routing, decap or fill. The congestion
 map in `runs/congestion.png` is the eighth pass's first global route
