@@ -288,9 +288,10 @@ proc spine_edges {rows} {
 }
 
 # Each cell that synthesis left without a unit in its name joins the unit of most of its neighbours
-# on nets of up to 12 pins, passing the decision on for up to 20 rounds. Returns the cells that no
-# neighbour decides.
-proc join_neighbour_units {unit_of_name unnamed} {
+# on nets of up to 12 pins, passing the decision on for up to 20 rounds. With a shared unit given, a
+# cell whose neighbours belong to two other units or more joins the shared one instead. Returns the
+# cells that no neighbour decides.
+proc join_neighbour_units {unit_of_name unnamed {shared ""}} {
   upvar 1 $unit_of_name unit_of
   for {set pass 0} {$pass < 20 && [llength $unnamed]} {incr pass} {
     set still {}
@@ -307,7 +308,9 @@ proc join_neighbour_units {unit_of_name unnamed} {
           }
         }
       }
-      if {[dict size $votes]} {
+      if {$shared ne "" && [llength [lsearch -all -inline -exact -not [dict keys $votes] $shared]] >= 2} {
+        lappend decided $inst $shared
+      } elseif {[dict size $votes]} {
         lappend decided $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
       } else {
         lappend still $inst

@@ -175,7 +175,11 @@ proc macro_box {pattern} {
 # the plan puts there, and the spine holds the rest: the engine's crossbar, control and twiddles, the
 # sequencer, MBIST and the pass-through bus. The placer treats a region as a fence, so every cell must
 # belong somewhere. Synthesis keeps names only on registers and wrapper cells, so every other cell
-# joins the unit of its neighbours, and the few that none decides go to the spine.
+# joins the unit of its neighbours, and the few that none decides go to the spine. A cell whose
+# neighbours lie in two bands or more goes to the spine too, which both reach without crossing a
+# macro row. By majority, the 117 cells with neighbours in both C1 and C2 went to one of the two
+# channels on the tenth pass, and on its global route database 219 nets join pins beside the spine in
+# two bands of one column, so that each of their routes turns through the spine between the bands.
 set unit_rules {
   {^u_binproc\.} channel_b
   {^u_ring\.} channel_b
@@ -208,7 +212,7 @@ foreach inst [$block getInsts] {
     lappend unnamed $inst
   }
 }
-set unnamed [join_neighbour_units unit_of $unnamed]
+set unnamed [join_neighbour_units unit_of $unnamed spine]
 foreach inst $unnamed {
   dict set unit_of $inst spine
 }
