@@ -218,9 +218,10 @@ foreach net_name {VDD VSS} {
 }
 
 # routing layers: the flow's setting and every signal wire
+# Signals stay on Metal1 to Metal5, with their wires on Metal2 to Metal5 and Metal1 for the pins.
 set settings [read [open flow/common.tcl]]
-if {![regexp {set signal_bottom_layer Metal1\s+set signal_top_layer Metal5} $settings]} {
-  fail "the flow does not route signals on Metal1 to Metal5"
+if {![regexp {set signal_bottom_layer Metal2\s+set signal_top_layer Metal5} $settings]} {
+  fail "the flow does not route signal wires on Metal2 to Metal5"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

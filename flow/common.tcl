@@ -67,7 +67,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
 set design_repair_options {-slew_margin 50 -cap_margin 20}
 
 # routing layers
-set signal_bottom_layer Metal1
+# Signals stay on Metal1 to Metal5: their wires run on Metal2 to Metal5, and Metal1 carries the cells'
+# pins and the router's access to them. With Metal1 wires allowed as well, the tenth pass's router
+# left 62,665 violations after its first iteration, 15,919 of them Metal1 shorts and spacings; from
+# the same clock tree database with wires from Metal2 up it left 38,265 and none on Metal1, for the
+# same overflow (0) and setup (-0.65 ns) at the global route.
+set signal_bottom_layer Metal2
 set signal_top_layer Metal5
 
 proc load_checkpoint {name} {
