@@ -521,3 +521,38 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        ninth pass's design routed to zero after iteration 12 instead of 28,
        but on the tenth pass the violations gathered just east of them,
        where the spine part of C1 is full (L27). Open.
+   * - L33
+     - On the tenth pass's power grid database 117 cells that synthesis left
+       without a unit in their name have named neighbours in both C1 and C2,
+       and the vote by majority put each into one channel's fence. On its
+       global route database 219 nets then join pins beside the spine in
+       two bands of one column; the band-crossing split takes such pins as
+       the spine's and does not buffer them, so their routes turn through
+       the spine between the bands or round the ends of the macro rows
+       (``u_engine.u_tb2.rdata_15_``, 150 um along the west core edge on the
+       ninth pass). The tenth pass missed setup by 0.651 ns at its global
+       route.
+     - high
+     - A cell whose neighbours lie in two bands or more joins the spine.
+     - Record *Router time and cells torn between bands*: the eleventh
+       pass has 91 such nets, setup -0.272 ns (TNS -1.20) at its global
+       route, hold +0.045 ns, overflow 0.
+   * - L34
+     - The router's first iteration on the tenth pass left 62,665
+       violations, 15,919 of them Metal1 shorts and spacings, with signal
+       wires allowed on Metal1 among the cells' pins. Three other ideas for
+       the router's time did not serve: the global route adjustments that
+       ``signoff help closing`` gives (0.65 on Metal2, 0.5 on Metal3, 0.15
+       above) overflowed
+       3,689 tracks over the TB2 to TB5 rows, and 385 with Metal4 in full;
+       partial placement blockages over the channels' spine parts stopped
+       the global placer (GPL-0301, GPL-0305), which counts them against
+       every fenced group; Metal4 obstructions over the macros left the
+       global route and the ECO's first router iteration unchanged.
+     - medium
+     - Signal wires on Metal2 to Metal5, Metal1 for the pins and their
+       access; signals stay within Metal1 to Metal5.
+     - Record *Router time and cells torn between bands*: 38,265
+       violations after the first iteration, none on Metal1; the later
+       iterations' counts are the tenth pass's, so the router's time stays
+       open under L32.

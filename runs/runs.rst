@@ -661,3 +661,73 @@ before the clock tree, with no timing read.
      - 404 after iteration 10
      - 65,412, 1,119,189
      - ``016_ninth_pass_at_signoff.rst``
+   * - layer adjustments 0.65 / 0.5 / 0.15 (``build_s12a``)
+     - 1cf03ab, adjustments changed, from the tenth pass's clock tree
+     - first global route, stopped
+     - not read
+     - not read
+     - not read
+     - 3,689
+     - not run
+     - 65,412 (tenth pass's tree)
+     - ``017_router_time_and_torn_cells.rst``
+   * - layer adjustments 0.5 / 0.5 / 0.0 / 0.15 (``build_s12b``)
+     - 1cf03ab, adjustments changed, from the tenth pass's clock tree
+     - first global route, stopped
+     - not read
+     - not read
+     - not read
+     - 385
+     - not run
+     - 65,412 (tenth pass's tree)
+     - ``017_router_time_and_torn_cells.rst``
+   * - partial blockages over the crossings (``build_s12p``)
+     - 1cf03ab with blockages at 60%, from the tenth pass's grid
+     - global placement failed (GPL-0301, then GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - ``017_router_time_and_torn_cells.rst``
+   * - Metal4 obstructions at the global route (``build_s12g`` first trial)
+     - 1cf03ab with obstructions, from the tenth pass's clock tree
+     - first global route, stopped
+     - not read
+     - not read
+     - not read
+     - 0 (resources and demand as the tenth pass's)
+     - not run
+     - 65,412 (tenth pass's tree)
+     - ``017_router_time_and_torn_cells.rst``
+   * - Metal4 obstructions in the ECO (``build_s12e``)
+     - 1cf03ab with obstructions, from the ninth pass's antenna stage
+     - ECO ``func`` round, stopped after the router's first iteration
+     - -0.910 (extracted, before the repair)
+     - -11.76
+     - -0.019 (extracted, fast)
+     - 0
+     - 10,628 after iteration 0 (as without)
+     - 64,999
+     - ``017_router_time_and_torn_cells.rst``
+   * - Metal2 wires (``build_s12g``)
+     - 017ff1e's layers, from the tenth pass's clock tree
+     - detailed routing, stopped after iteration 3
+     - -0.655 (global route)
+     - -9.54
+     - +0.023 (global route)
+     - 0
+     - 38,265 / 20,171 / 19,067 / 5,548 after iterations 0 to 3
+     - 65,404, 1,119,516
+     - ``017_router_time_and_torn_cells.rst``
+   * - eleventh pass (``build_s12m``)
+     - 017ff1e from placement, on the tenth pass's grid database
+     - global route; detailed routing running
+     - -0.272 (global route)
+     - -1.20
+     - +0.045 (global route)
+     - 0
+     - see the record
+     - 65,040, 1,116,208
+     - ``017_router_time_and_torn_cells.rst``
