@@ -625,7 +625,10 @@ Synthesis keeps registers that hold equal values apart, so that each pairs
 with its RTL register (review finding L30), which adds 51 flops. The tenth
 pass (37c513b) has 65,412 cells at its global route: 40,711 gates, 8,006
 flops, 2,093 ties, 10,474 repair buffers, 2,926 clock tree cells, 632 spare
-cells, 38 lock-up latches and 532 diodes.
+cells, 38 lock-up latches and 532 diodes. The eleventh pass (017ff1e from
+placement on the tenth pass's grid database) has 65,040: 40,711 gates, 8,006
+flops, 2,091 ties, 10,203 repair buffers, 2,946 clock tree cells, 592 spare
+cells, 38 lock-up latches and 453 diodes.
 
 Gates by unit at the global route, where a gate without a unit in its name
 counts with the unit of most of its neighbours: bin processor 20,989,

@@ -8,16 +8,17 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Tenth pass at its global route: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
+![Eleventh pass at its global route: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
-The picture is the latest pass's placed database, the tenth pass's at its
+The picture is the latest pass's placed database, the eleventh pass's at its
 global route (`flow/render_layout.py` on a DEF of its `global_route.odb`,
-scripts of 37c513b with 60641fc's antenna fix): macros outlined and named,
-standard cells coloured by unit (cells without a unit in their name take the
-unit of most of their neighbours), no routing, decap or fill. The congestion
-map in `runs/congestion.png` is the eighth pass's first global route
-(written by the global route stage with `flow/congestion_map.py`, scripts
-of 2c4dd45).
+scripts of 017ff1e): macros outlined and named, standard cells coloured by
+unit (cells without a unit in their name take the unit of most of their
+neighbours), no routing, decap or fill. The congestion map in
+`runs/congestion.png` is the same pass's last global route (written by the
+global route stage with `flow/congestion_map.py`); its signal layers are
+Metal2 to Metal5, so its percentages do not compare with the maps of
+earlier passes, which counted Metal1 too.
 
 The design is **not signed off**. The last full `signoff` run is the ninth
 pass's routed wires, taken through fill, GDS and the hand-off views without
