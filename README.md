@@ -15,7 +15,7 @@ global route (`flow/render_layout.py` on a DEF of its `global_route.odb`,
 scripts of 017ff1e): macros outlined and named, standard cells coloured by
 unit (cells without a unit in their name take the unit of most of their
 neighbours), no routing, decap or fill. The congestion map in
-`runs/congestion.png` is the same pass's last global route (written by the
+`runs/congestion.png` is the same pass's first global route (written by the
 global route stage with `flow/congestion_map.py`); its signal layers are
 Metal2 to Metal5, so its percentages do not compare with the maps of
 earlier passes, which counted Metal1 too.
