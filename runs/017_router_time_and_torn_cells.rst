@@ -183,5 +183,63 @@ scan and grid do not read either change.
 On the eleventh pass's global route database (standing in for the final
 database, ``signoff run --only``) size, structure and equivalence pass, and
 rtl and crossings fail only because their pending rows find nothing left to
-fail under, so those rows are removed. Its detailed route follows in the
-table of runs.
+fail under, so those rows are removed.
+
+The eleventh pass's route
+-------------------------
+
+The same scripts routed the eleventh pass's global route in detail
+(``detail_route`` stage, ``NUM_THREADS=8``): zero violations after
+iteration 13, in 3,833 s for the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 13
+   * - tenth pass (``build_s11e``)
+     - 62,665
+     - 19,248
+     - 19,006
+     - 4,785
+     - 2,767
+     - 1,723
+     - 1,362
+     - 1,197
+     - 955
+     - 770
+     - 404
+     - stopped in 11
+   * - eleventh pass
+     - 36,895
+     - 18,601
+     - 16,891
+     - 3,352
+     - 1,869
+     - 855
+     - 486
+     - 307
+     - 130
+     - 117
+     - 5
+     - 0
+
+After iteration 4 the eleventh pass's violations still gather at the
+spine's corners: 434 of 1,869 in the 100 um window at x 900, y 600 (above
+TB2, east of its keep-out) and 384 and 332 at x 800, y 500 and 400 (the
+spine's west edge beside TB4 and below it), 917 of them Metal2 shorts. But
+the late iterations took minutes, not hours, and the stage took a fifth
+of the ninth pass's time (17,895 s at 12 threads). 64 nets were
+over the antenna ratio on the routed wires (``check_antennas`` at the start
+of the antenna stage).

@@ -723,11 +723,11 @@ before the clock tree, with no timing read.
      - ``017_router_time_and_torn_cells.rst``
    * - eleventh pass (``build_s12m``)
      - 017ff1e from placement, on the tenth pass's grid database
-     - global route; detailed routing running
+     - detailed routing; antenna stage running
      - -0.272 (global route)
      - -1.20
      - +0.045 (global route)
      - 0
-     - see the record
+     - 0 after iteration 13 (36,895 after the first; 3,833 s at 8 threads); 64 antenna nets
      - 65,040, 1,116,208
      - ``017_router_time_and_torn_cells.rst``
