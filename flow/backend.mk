@@ -39,14 +39,16 @@ $(BUILD)/detail_route.odb: flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/det
 	$(call run_stage,antenna)
 
 # Timing repair on extracted parasitics and an incremental route of what it changed, one round for
-# each mode. Each extraction runs in a session of its own (flow/eco_extract.tcl says why).
-$(BUILD)/eco.odb: flow/eco.tcl flow/eco_extract.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+# each mode, then the antennas of the new wires. Each extraction runs in a session of its own
+# (flow/eco_extract.tcl says why), and so does the antenna repair (flow/eco.tcl says why).
+$(BUILD)/eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
 	$(call run_stage,eco_extract,eco_extract_detail_route,FROM=detail_route)
 	$(call run_stage,eco,eco_func,MODE=func FROM=detail_route TO=eco_func)
 	$(call run_stage,eco_extract,eco_extract_eco_func,FROM=eco_func)
 	$(call run_stage,eco,eco_shift,MODE=shift FROM=eco_func TO=eco_shift)
 	$(call run_stage,eco_extract,eco_extract_eco_shift,FROM=eco_shift)
-	$(call run_stage,eco,eco,MODE=mbist FROM=eco_shift TO=eco)
+	$(call run_stage,eco,eco_mbist,MODE=mbist FROM=eco_shift TO=eco_mbist)
+	$(call run_stage,antenna,eco,FROM=eco_mbist TO=eco)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(SDC)
 	$(call run_stage,finish)

@@ -164,6 +164,15 @@ proc antenna_net_count {report_file} {
   return $count
 }
 
+# The router violations that a stage's report gives (its line "router violations N")
+proc stage_router_violations {stage} {
+  global build
+  if {![regexp -line {^router violations (\d+)$} [exec cat $build/$stage.rpt] -> count]} {
+    error "$build/$stage.rpt gives no router violations"
+  }
+  return $count
+}
+
 # Detailed routing into a violation report, bounded by DETAIL_ROUTE_ITERATIONS where a pass only has to
 # show every class of miss (the default is the router's own limit). Returns the router's count.
 proc route_in_detail {drc_report args} {

@@ -111,16 +111,19 @@ foreach net [$block getNets] {
 puts "ECO $mode: $touched nets rerouted"
 
 # routing
-# A round that changed nothing keeps the router's result as it is.
-set violations "not routed in this round"
+# A round that changed nothing keeps the router's result, and its count, as they are. The antennas
+# of the new wires are repaired in a session of their own after the last round (flow/antenna.tcl):
+# in this session the incremental global route holds guides with overflow, and on the eleventh
+# pass the router stopped on them (DRT-0352, input route guides are congested) once the repair
+# had put in its diodes.
 if {$touched > 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_$stage.rpt
   set violations [route_in_detail $build/${stage}_drc.rpt -save_guide_updates]
-  lassign [repair_routed_antennas $build/${stage}_antennas.rpt $build/${stage}_drc.rpt $violations] antenna_nets violations
 } else {
   global_route -end_incremental -allow_congestion
-  set antenna_nets [antenna_net_count $build/${stage}_antennas.rpt]
+  set violations [stage_router_violations $::env(FROM)]
 }
+set antenna_nets [antenna_net_count $build/${stage}_antennas.rpt]
 global_connect
 
 write_db $build/$stage.odb
