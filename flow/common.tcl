@@ -164,6 +164,94 @@ proc antenna_net_count {report_file} {
   return $count
 }
 
+# Port registers: the registers that take an input first or launch an output. scan_en and test_mode
+# reach every scan flop, so they name no port register. Returns their clock pins.
+proc port_register_clock_pins {} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    lappend clock_sources {*}[get_full_name [get_property $clock sources]]
+  }
+  set registers [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_sources || $name in {scan_en test_mode}} continue
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_pins $cell]} {
+        dict set registers $cell 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_pins $cell]} {
+        dict set registers $cell 1
+      }
+    }
+  }
+  set pins {}
+  foreach cell [dict keys $registers] {
+    lappend pins {*}[dict get $clock_pins $cell]
+  }
+  return $pins
+}
+
+# Port registers whose clock comes late
+# Sign-off holds each port register's clock arrival within 0.5 ns of the mean of its clock's port
+# registers. On the eleventh pass's routed wires one writer output register
+# (u_binproc.u_writer.even_q_72__reg) came 0.516 ns after the mean at the slow corner, at the end of
+# the eighth buffer level behind the writer's clock gate. A port register more than the margin after
+# its clock's mean moves up its tree, one buffer level at a time, to the net that drives its leaf
+# buffer, while that buffer is a clock tree buffer. Returns the registers moved.
+proc hang_late_port_registers {margin} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach pin [port_register_clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    dict set arrivals [get_full_name $pin] [list [get_name $clocks] [get_property $pin arrival_max_rise]]
+  }
+  set means [dict create]
+  dict for {pin entry} $arrivals {
+    lassign $entry clock arrival
+    dict lappend means $clock $arrival
+  }
+  dict for {clock values} $means {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set moved {}
+  dict for {pin entry} $arrivals {
+    lassign $entry clock arrival
+    set late [expr {$arrival - [dict get $means $clock] - $margin}]
+    if {$late <= 0} continue
+    set iterm [$block findITerm $pin]
+    set steps 0
+    while {$late > 0 && $steps < 3} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match clkbuf_* [$buffer getName]] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+      set upstream [[$buffer findITerm A] getNet]
+      if {$upstream eq "NULL"} break
+      $iterm disconnect
+      $iterm connect $upstream
+      incr steps
+      # a level of the trees takes 0.12 to 0.17 ns at the slow corner
+      set late [expr {$late - 0.12}]
+    }
+    if {$steps} {
+      lappend moved [list $pin [format %.3f [expr {$arrival - [dict get $means $clock]}]] $steps]
+    }
+  }
+  return $moved
+}
+
 # The router violations that a stage's report gives (its line "router violations N")
 proc stage_router_violations {stage} {
   global build

@@ -66,6 +66,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Port registers that come late after their clock's mean, in the modes where sign-off allows 0.5 ns
+# (1.2 ns in shift). This session's arrivals put the eleventh pass's late writer register 0.713 ns
+# after the mean where sign-off read 0.516, and two butterfly registers at 0.50 and 0.503 that
+# sign-off did not count, so the margin here is 0.55 ns.
+if {$mode ne "shift"} {
+  set moved [hang_late_port_registers 0.55]
+  puts "ECO $mode: [llength $moved] port registers moved up their clock trees: $moved"
+}
 repair_design {*}$design_repair_options
 # Setup repair here only sizes, swaps and clones: new buffers can come as chains (see the global
 # route's repair), and remove_buffers stops in the global router once it holds routes.
