@@ -126,7 +126,11 @@ puts "ECO $mode: $touched nets rerouted"
 # had put in its diodes.
 if {$touched > 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_$stage.rpt
+  set obstructions [macro_metal4_obstructions]
   set violations [route_in_detail $build/${stage}_drc.rpt -save_guide_updates]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 } else {
   global_route -end_incremental -allow_congestion
   set violations [stage_router_violations $::env(FROM)]
