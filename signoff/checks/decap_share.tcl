@@ -1,6 +1,8 @@
 # Decap and filler in the free row area of the final layout
-# The free area is what the rows leave after every placed cell but decap and fill. At least half of it
-# must be decap and the rest filler, so an empty site counts against the check.
+# The free area is what the rows leave after every placed cell but decap and fill, and after the
+# hard placement blockages (the keep-outs at the banks' pin corners): no cell may stand on a site
+# that a blockage touches, so every row that it crosses loses the sites under it. At least half of
+# the free area must be decap and the rest filler, so an empty site counts against the check.
 set input [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final.odb"}]
 set minimum_share 50.0
 set maximum_gap 0.1
@@ -44,7 +46,23 @@ if {[catch {
       set cell_area [expr {$cell_area + [area $master]}]
     }
   }
-  set free_area [expr {$row_area - $cell_area}]
+  set blocked_area 0.0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0} continue
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+      set site [[$row getSite] getWidth]
+      set origin [$row_box xMin]
+      set x0 [expr {max($origin, $origin + (([$box xMin] - $origin) / $site) * $site)}]
+      set x1 [expr {min([$row_box xMax], $origin + (([$box xMax] - $origin + $site - 1) / $site) * $site)}]
+      if {$x1 > $x0} {
+        set blocked_area [expr {$blocked_area + [ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [$row_box dy]]}]
+      }
+    }
+  }
+  set free_area [expr {$row_area - $cell_area - $blocked_area}]
   if {$free_area <= 0.0} {
     error "cells cover the rows, no free area"
   }
@@ -56,7 +74,7 @@ if {[catch {
 }
 
 puts "database $input"
-puts [format "rows %.0f um2, cells %.0f um2, free %.0f um2" $row_area $cell_area $free_area]
+puts [format "rows %.0f um2, cells %.0f um2, hard blockages %.0f um2, free %.0f um2" $row_area $cell_area $blocked_area $free_area]
 puts [format "%d decap cells %.0f um2, fill %.0f um2, left open %.3f%%" $decaps $decap_area $fill_area $gap]
 set failures {}
 if {$decap_share < $minimum_share} {
