@@ -556,3 +556,24 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        violations after the first iteration, none on Metal1; the later
        iterations' counts are the tenth pass's, so the router's time stays
        open under L32.
+   * - L35
+     - The eleventh pass's ECO ``func`` round routed its 604 nets to zero
+       violations, found 12 nets over the antenna ratio, put in 21 diodes
+       and stopped in the router (DRT-0352, input route guides are
+       congested): in the ECO's session the incremental global route holds
+       guides with overflow.
+     - medium
+     - The ECO rounds leave antennas to a session of their own after the
+       last round (the antenna stage, from ``eco_mbist`` to ``eco``).
+     - Record *Eleventh pass at sign-off*.
+   * - L36
+     - Sign-off's clocks check on the eleventh pass's routed wires failed
+       port skew on ``clk`` at the slow corner in ``func`` and ``mbist``:
+       ``u_binproc.u_writer.even_q_72__reg`` at 0.516 ns after the mean of
+       the 189 port registers (limit 0.5), at the end of the eighth buffer
+       level behind the writer's clock gate.
+     - medium
+     - In the ``func`` and ``mbist`` ECO rounds a port register more than
+       0.55 ns after its clock's mean (as the ECO session reads arrivals)
+       hangs on the net that drives its leaf buffer, up to three levels.
+     - Record *Eleventh pass at sign-off*.

@@ -1,0 +1,101 @@
+Eleventh pass at sign-off
+=========================
+
+The eleventh pass (record *Router time and cells torn between bands*)
+routed to zero violations in 3,833 s. This record takes its routed wires to
+sign-off twice: as they are, without the antenna stage and the ECO, and
+through the whole chain.
+
+Routed wires at sign-off
+------------------------
+
+``build_s12w`` takes the eleventh pass's ``detail_route_wires.odb`` as the
+output of the antenna and ECO stages (the two stages skipped), runs ``make
+handoff`` with the scripts of 4753474 (finishing, fill, GDS and views,
+``NUM_THREADS=4``) and ``signoff run signoff/xtc.toml -j 5``. The run's last
+line::
+
+    SIGNOFF FAIL xtc (not signed off): 23 passed; failed: parasitics, clocks, electrical, faults; open: antenna, slack, rebuilt, record; not applicable: lock, frozen, levels
+
+Parasitics and electrical failed only on their pending rows, which nothing
+failed under any more; ``faults`` could not run its utilization fault,
+because that build folder held no ``place.odb``. Routing, DRC (the kit's
+deck and density), LVS, crossings, rtl, equivalence, gate-level bench,
+power, IR drop and mutants passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ninth pass's routed wires (4427850)
+     - Eleventh pass's routed wires
+   * - Setup, slow, ``func`` and ``mbist``
+     - -0.754 ns (17 endpoints, TNS -5.82)
+     - -0.106 ns (2 endpoints, 0.131 ns in all),
+       ``u_engine.u_control.y_q_5__reg`` to ``pipe_op[1]_4__reg``
+   * - Hold, worst of every mode and corner
+     - +0.041 ns (fast)
+     - +0.035 ns (fast)
+   * - Port skew on ``clk``, slow, ``func`` (limit 0.5 ns)
+     - 0.280 ns
+     - 0.516 ns, ``u_binproc.u_writer.even_q_72__reg`` (1 of 189 port
+       registers over)
+   * - Clock slew at typical (limit 150 ps)
+     - 127.9 ps
+     - 133.0 ps
+   * - Slew, capacitance, fanout pins over
+     - 2 slew pins
+     - none
+   * - Antenna nets
+     - 50
+     - 64
+   * - Static IR drop (limit 1.6%)
+     - 1.114% / 0.756%
+     - 1.166% / 0.759% (14.0 mV on VDD at the north edge)
+   * - Power at the workload
+     - 81.4 mW
+     - 81.5 mW
+   * - Cells, cell area, wire length
+     - 64,946, 1,112,692 um2
+     - 65,040, 1,116,208 um2, 5,036,259 um
+
+The late port register sits behind the writer's clock gate
+(``u_binproc.u_writer.u_load_gate``) at the end of eight buffer levels,
+3.05 ns after the clock port at the slow corner in our own timing of the
+same database, where the registers of its lane's result slot see 2.15 ns.
+
+The chain through the ECO
+-------------------------
+
+``build_s12m`` runs the chain from the same routed wires, one stage script a
+session in the order of ``flow/backend.mk`` (``NUM_THREADS`` 10 to 14).
+
+The antenna stage (scripts of 017ff1e) put diodes on the 64 nets in one
+round and routed them to zero violations; ``check_antennas`` then found no
+net over the ratio (536 s).
+
+The ECO's ``func`` round read -0.287 ns of setup (TNS -2.00) and -0.009 ns of
+fast hold on its own extraction, where sign-off had read -0.106 ns. Its
+repair sized setup to +0.021 ns (15 cells up, 18 pin swaps; wire load models
+on the new nets), put in 90 buffers for 115 slew, 40 fanout and 13
+capacitance misses and 88 hold buffers, and rerouted 604 nets: 9,565
+violations after the first iteration, zero after the last. Its antenna
+repair then found 12 nets, put in 21 diodes, and the router stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+In the ECO's session the incremental global route holds guides with
+overflow (``GRT-0115``). The rounds now leave antennas to a session of their
+own after the last round (7e90e01, L35), and the ``func`` round ran again
+with that script (1,312 s).
+
+The ``shift`` round read +0.036 ns of fast hold (its repair's margin is
+0.05 ns); its electrical repair resized 42 cells and put in 6 buffers, its
+hold repair 2 buffers, and it rerouted 120 nets. Its router came down to 8
+violations after iteration 21 and stayed there to iteration 32: all of them
+Metal4 shorts of four of the new nets with the supply pins of TB2 just
+inside its top edge (x 750 to 778 um, y 590 to 593.6 um), the class of 90 of
+the 121 violations that the ninth pass's ECO router could not remove. The
+flow's full routes put no signal wire on Metal4 over a macro, so the ECO's
+router now runs with Metal4 obstructions over the macros, taken out before
+the database is written (9a0faa9), and the round ran again.

@@ -20,26 +20,23 @@ global route stage with `flow/congestion_map.py`); its signal layers are
 Metal2 to Metal5, so its percentages do not compare with the maps of
 earlier passes, which counted Metal1 too.
 
-The design is **not signed off**. The last full `signoff` run is the ninth
-pass's routed wires, taken through fill, GDS and the hand-off views without
-their antenna round and ECO (`runs/016_ninth_pass_at_signoff.rst`, scripts
-of 4427850 after the route). It gives SIGNOFF FAIL, but routing, DRC (862
-rules and density), LVS, clocks, IR drop, power, the gate-level bench and
-equivalence all pass there, where the second pass (99e3aee) failed on
-routing, DRC, LVS and clocks. Open on that run: setup -0.754 ns at the slow
-corner in `func` and `mbist` (17 endpoints, hold met everywhere), 50
-antenna nets and 2 slew pins, which the antenna and ECO stages are for; and
-three new failures, each now fixed in the flow (design review L29 to L31): a
-lock-up latch behind a synchronizer's first stage on a scan chain
-(`crossings`), registers that synthesis merged with equal ones, which the
-`rtl` check cannot pair with the RTL, and one net whose extracted network is
-in two pieces (`parasitics`). The first two checks pass on the tenth pass's
-global route database. Keep-outs at the
-banks' pin corners (L32) took the router's slow tail away on one run (the
-ninth pass's design routed to zero after iteration 12 instead of 28), but on
-the tenth pass the violations gathered just beside them. The tenth pass
-holds all of these, and the hand-off views in `views/` are still the
-second pass's.
+The design is **not signed off**. The last full `signoff` run is the
+eleventh pass's routed wires, taken through fill, GDS and the hand-off views
+without their antenna round and ECO (record *Eleventh pass at sign-off*,
+scripts of 4753474 after the route). It gives SIGNOFF FAIL, but routing,
+DRC, LVS, crossings, rtl, equivalence, the gate-level bench, power, IR drop
+and mutants pass there. Setup misses by 0.106 ns at the slow corner in
+`func` and `mbist` (2 endpoints; the ninth pass missed by 0.754 ns), 64 nets
+are over the antenna ratio, and one writer output register's clock comes
+0.516 ns after the mean of the port registers (limit 0.5): the antenna stage
+and the ECO are for the first two, and the ECO now moves such a register up
+its clock tree (L36). The eleventh pass's chain through the antenna stage
+and the ECO's rounds was running at the landing. What made the eleventh pass
+close so much nearer than the tenth (-0.651 ns at its global route, 404
+router violations after iteration 10) is that a cell whose neighbours lie in
+two bands now joins the spine (L33): setup -0.272 ns at the global route,
+and the router at zero after iteration 13 in 3,833 s. The hand-off views in
+`views/` are still the second pass's.
 
 ## Targets and results
 
@@ -63,7 +60,13 @@ routed wires taken as the antenna and ECO stages' output, then the scripts
 of 4427850 from the finishing stage to the hand-off views (`NUM_THREADS=4`)
 and `signoff run signoff/xtc.toml -j 5`; "tenth pass" is the scripts of
 37c513b from synthesis with the global route's antenna fix of 60641fc
-(`NUM_THREADS=4` to the global route, 8 for the router).
+(`NUM_THREADS=4` to the global route, 8 for the router). "Eleventh pass" is
+the scripts of 017ff1e from placement on the tenth pass's synthesis,
+floorplan, scan replacement and grid, whose scripts those commits do not
+change (`NUM_THREADS=8`), and "eleventh pass at sign-off" is its routed
+wires taken as the antenna and ECO stages' output, then the scripts of
+4753474 from the finishing stage to the hand-off views (`NUM_THREADS=4`)
+and `signoff run signoff/xtc.toml -j 5`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -73,23 +76,23 @@ and `signoff run signoff/xtc.toml -j 5`; "tenth pass" is the scripts of
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, ninth pass at sign-off (and in CI) | 4427850 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 65,412 at the tenth pass's global route (58.76% utilization); eighth pass 59,837 after detailed placement and 64,769 at global route | `make global_route`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Global routing overflow | 0 | 0 at the end of the stage on the tenth pass; eighth pass 0 there and at its first route (seventh pass 137 and 28) | `make global_route`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Detailed routing violations | 0 | 0 after 28 iterations on the eighth and on the ninth pass (62,517 and 63,557 after the first; 1 h 34 min at 14 threads and 4 h 58 min at 12); 0 after iteration 12 on the ninth pass's design with keep-outs at the banks' pin corners (7,779 s at 8 threads) | `make detail_route` on the eighth pass (before its antenna rounds, which that stage then held), `make route` on the ninth and on the keep-out trial | 2c4dd45, 66c1cbc, 4427850 |
-| Antenna nets after detailed routing | 0 | 0 after the ninth pass's antenna stage (50 before it, 52 and 1 diodes); 103 on the eighth pass before its round | `check_antennas` in the antenna stage, ninth and eighth pass | 4427850, 2c4dd45 |
+| Cells as placed | about 31,000 (corrected in the specification) | 65,040 at the eleventh pass's global route (58.67% utilization); tenth pass 65,412 | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
+| Global routing overflow | 0 | 0 at the end of the stage on the eleventh and tenth pass | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
+| Detailed routing violations | 0 | 0 after iteration 13 on the eleventh pass (36,895 after the first; 3,833 s at 8 threads); ninth pass 0 after 28 iterations (4 h 58 min at 12) | `make route`, eleventh and ninth pass | 017ff1e, 66c1cbc |
+| Antenna nets after detailed routing | 0 | 64 on the eleventh pass's routed wires, 0 after its antenna stage (one round); ninth pass 50 and 0 | `check_antennas` in the antenna stage, eleventh and ninth pass | 017ff1e, 4427850 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
-| Setup and hold after the global route's repair, func | met | -0.651 ns (TNS -6.17), +0.023 ns on the tenth pass; eighth pass -0.633 ns (TNS -5.2), +0.011 ns; seventh pass -0.899 ns (TNS -25.3), -0.292 ns | `make global_route`, tenth, eighth and seventh pass | 37c513b, 2c4dd45, 7c339d1 |
+| Setup and hold after the global route's repair, func | met | -0.272 ns (TNS -1.20), +0.045 ns on the eleventh pass; tenth pass -0.651 ns (TNS -6.17), +0.023 ns | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
 | Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: rtl, crossings, parasitics, rebuilt, record failed; antenna, slack, electrical open; routing, drc, lvs and clocks pass but their old pending rows fail | `signoff run signoff/xtc.toml`, ninth pass at sign-off | 4427850 |
-| Setup, slow corner, func / mbist / shift | met | -0.754 (17 endpoints, TNS -5.82) / -0.754 / +15.428 ns, before the ECO | sign-off `slack`, ninth pass at sign-off | 4427850 |
-| Hold, func / mbist / shift, slow, typical, fast | met | +0.168, +0.101, +0.041 / +0.214, +0.119, +0.041 / +0.168, +0.101, +0.041 ns | sign-off `slack`, ninth pass at sign-off | 4427850 |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 127.9 ps; 0.280 ns on `clk` at the slow corner | sign-off `clocks`, ninth pass at sign-off | 4427850 |
-| Slew and capacitance, slow corner | none over | 2 slew pins in every mode (`_52903_/B1` 2.636 ns against 2.507), no capacitance pin, before the ECO | sign-off `electrical`, ninth pass at sign-off | 4427850 |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.114%, VSS 0.756% (81.4 mW) | sign-off `ir`, `power`, ninth pass at sign-off | 4427850 |
-| Router violations, antenna nets, DRC, LVS | 0 | 0, 50 (before the antenna round), 0, clean | sign-off, ninth pass at sign-off | 4427850 |
-| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, 69 RTL registers without a flop (1,898 next states unproven), 11 of 12 (a lock-up latch behind a synchronizer's first stage) | sign-off, ninth pass at sign-off | 4427850 |
+| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: clocks failed (port skew), parasitics and electrical passed but their old pending rows failed, faults could not run its utilization fault (no placed database in that build folder); antenna, slack, rebuilt, record open | `signoff run signoff/xtc.toml`, eleventh pass at sign-off | 4753474 |
+| Setup, slow corner, func / mbist / shift | met | -0.106 (2 endpoints, 0.131 ns in all) / -0.106 / +16.021 ns, before the ECO; ninth pass -0.754 | sign-off `slack`, eleventh pass at sign-off | 4753474 |
+| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.035 / +0.186, +0.092, +0.038 / +0.111, +0.068, +0.035 ns | sign-off `slack`, eleventh pass at sign-off | 4753474 |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.0 ps; 0.516 ns on `clk` at the slow corner in `func` and `mbist` (one writer output register), 0.588 ns in shift | sign-off `clocks`, eleventh pass at sign-off | 4753474 |
+| Slew and capacitance, slow corner | none over | none in any mode, before the ECO | sign-off `electrical`, eleventh pass at sign-off | 4753474 |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.166%, VSS 0.759% (81.5 mW) | sign-off `ir`, `power`, eleventh pass at sign-off | 4753474 |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 64 (before the antenna round), 0, clean | sign-off, eleventh pass at sign-off | 4753474 |
+| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, eleventh pass at sign-off | 4753474 |
 | Own checks | pass | 7 of 7 on the ninth pass at sign-off (scan shift, scan coverage, four-state reset, utilization, spares, decap, TopMetal2 spacing: 0 lines over 5 um, closest 3.05 um) | `make own-checks`, ninth pass at sign-off | 4427850 |
 | Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 17.7 ps (slow, `rd_ready` clock to output) | `make check-model-arcs`, ninth pass at sign-off | 4427850 |
 | LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, ninth pass at sign-off | 4427850 |
@@ -104,7 +107,7 @@ Closed: the specification with its floorplan, clocking and corrected size, the
 interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
 the sixth, L27 from the seventh, L28 from the eighth, L29 to L32 from the
-ninth), the bit-exact model and its tests, the full
+ninth, L33 and L34 from the tenth, L35 and L36 from the eleventh), the bit-exact model and its tests, the full
 RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
 separator's adders (L19) and the subtractor's queue heads (L22, proven equal
 by `make proof`), the self-checking testbench (bench, coverage and mutants
@@ -134,41 +137,42 @@ pass's routed wires passed routing, DRC, LVS, clocks, IR drop and the own
 checks at sign-off. Since then a synchronizer's second stage follows its
 first on the scan chains (L29), synthesis keeps registers that hold equal
 values apart (L30), the ECO routes nets with partial parasitics again (L31),
-and keep-outs stand at the banks' pin corners (L32, still open).
+and keep-outs stand at the banks' pin corners (L32, still open). Since the
+tenth pass a cell whose neighbours lie in two bands joins the spine (L33),
+signal wires run on Metal2 to Metal5 with Metal1 for the pins (L34), the
+ECO's antennas are repaired in a session of their own after its last round
+(L35), its router runs with Metal4 obstructions over the macros, and it
+moves late port registers up their clock trees (L36). The decap check no
+longer counts the sites under the keep-outs as free row area.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- No pass has yet been signed off with its antenna round and ECO. On the
-  ninth pass the antenna stage left no net over the ratio and the router
-  at zero (52 and 1 diodes, 8,267 s, one router iteration of 1 h 56 min on
-  one thread at the old pin corners), and its ECO's `func` round sized
-  setup from -0.910 to -0.189 ns on the extracted wires before its route
-  (`runs/016_ninth_pass_at_signoff.rst`). That round's route came down to
-  121 violations after 13 iterations, the last of them over an hour on one
-  thread, and the landing stopped it in the fourteenth, so its `shift` and
-  `mbist` rounds, the GDS and a sign-off run did not follow.
-- The router's tail (L32): its last violations lie on Metal2 where the
-  banks' data nets turn into the spine above TB2 and TB3, and the late
-  iterations run on one thread. Keep-outs at those corners routed the ninth
-  pass's design to zero after iteration 12 instead of 28, but on the tenth
-  pass 533 of 2,767 violations after iteration 4 lay just east of the
-  keep-out above TB2, where the spine part of C1 is full.
-- The tenth pass (scripts of 37c513b, with the global route's antenna fix
-  of 60641fc) holds the fixes for `crossings`, `rtl` and `parasitics`.
-  Sign-off's `crossings`, `rtl`, `structure`, `equiv` and `size` pass on
-  its global route database; `parasitics` needs its routed wires. Its
-  global route has no overflow, setup -0.651 ns (TNS -6.17) and hold
-  +0.023 ns, with 65,412 cells; its route, antenna round, ECO and sign-off
-  have not run to the end.
+- No pass has yet been signed off with its antenna round and ECO. The
+  eleventh pass's antenna stage left no net over the ratio (64 before it,
+  one round, 536 s), and its ECO's `func` round sized setup to +0.021 ns
+  on its own estimate and routed 604 nets to zero violations (record
+  *Eleventh pass at sign-off*). Its `shift` round stopped twice in the
+  router, first on Metal4 shorts with TB2's supply pins (fixed by the
+  obstructions above); run again, its router was at 95 violations after
+  iterations 5 to 7 on new nets at the spine's west edge beside TB2 and
+  TB4. The `mbist` round, the final antenna session, the GDS and a
+  sign-off run of the ECO'd block had not followed at this commit.
+- The router's tail (L32): on the eleventh pass the violations still
+  gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
+  east of its keep-out), but the route reached zero after iteration 13 in
+  3,833 s.
+- Port skew on `clk` (L36): 0.516 ns at the slow corner in `func` and
+  `mbist` on the eleventh pass's routed wires (limit 0.5); the ECO's move
+  of that register has not run yet.
 - Registers against the RTL: with equal registers kept apart, the `rtl`
-  check passes on the tenth pass's global route database, with 431 of
-  27,955 compare points resting on random cycles. Twenty-two RTL registers
+  check passes on the eleventh pass's routed wires, with 432 of 27,955
+  compare points resting on random cycles. Twenty-two RTL registers
   still have no flop, all of them bits that synthesis sets as constants;
   sixteen are under `[[retimed]]`, and the other six (`aux_req[89]`,
   `[105]`, `[121]`, `[138]` and both butterflies' `multiplicand[17]`) were
   not read.
-- Utilization at the scanned netlist is 53.96% on the tenth pass (target
-  53% +/- 1), since synthesis keeps 51 more flops.
+- Utilization at the scanned netlist is 53.96% on the tenth and eleventh
+  passes (target 53% +/- 1), since synthesis keeps 51 more flops.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
   79% and 75% of their row area at the eighth pass's global route. Trials
