@@ -731,3 +731,23 @@ before the clock tree, with no timing read.
      - 0 after iteration 13 (36,895 after the first; 3,833 s at 8 threads); 64 antenna nets
      - 65,040, 1,116,208
      - ``017_router_time_and_torn_cells.rst``
+   * - eleventh pass at sign-off (``build_s12w``)
+     - 017ff1e to the route, 4753474 from the finishing stage
+     - full sign-off run: SIGNOFF FAIL (clocks; parasitics, electrical and faults as the record says)
+     - -0.106
+     - -0.131
+     - +0.035
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 64 antenna nets
+     - 65,040, 1,116,208
+     - ``018_eleventh_pass_at_signoff.rst``
+   * - eleventh pass, antenna stage and ECO (``build_s12m``)
+     - 017ff1e for the antenna stage, the ECO scripts of 7e90e01 (``func``) and 9a0faa9 (``shift``)
+     - antenna stage to zero; ECO ``func`` round done; ``shift`` round's route running at the landing
+     - -0.287 (extracted, before the ECO's repair); +0.021 after its sizing (estimate)
+     - -2.00
+     - -0.009 (extracted, fast)
+     - 0
+     - 0 after the antenna stage and after the ``func`` round
+     - 65,040 (before the ECO)
+     - ``018_eleventh_pass_at_signoff.rst``
