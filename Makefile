@@ -9,7 +9,7 @@ export NUM_THREADS DESIGN_JSON FLOW_BUILD
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC := $(wildcard constraints/*.sdc)
-COMMON := flow/common.tcl
+COMMON := flow/common.tcl flow/port_registers.tcl
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

@@ -103,7 +103,7 @@ $(HANDOFF)/pins.rst: flow/pin_table.tcl $(BUILD)/final.odb
 	@mkdir -p $(HANDOFF)
 	$(OPENROAD) flow/pin_table.tcl 2>&1 | tee $(BUILD)/pin_table.log; test $${PIPESTATUS[0]} -eq 0
 
-$(HANDOFF)/port_clocks.rst: flow/port_clocks.tcl flow/corners.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).spef) $(SDC)
+$(HANDOFF)/port_clocks.rst: flow/port_clocks.tcl flow/port_registers.tcl flow/corners.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).spef) $(SDC)
 	$(OPENROAD) flow/port_clocks.tcl 2>&1 | tee $(BUILD)/port_clocks.log; test $${PIPESTATUS[0]} -eq 0
 
 # The whole sign-off from a clean checkout: the layout to the filled GDS and the hand-off views, the

@@ -23,47 +23,17 @@ if {[info exists ::env(MODE)]} {
   }
   set_drive 0 [get_ports {clk ring_clk}]
 
-  set clock_pins {}
-  foreach pin [all_registers -clock_pins] {
-    dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
-  }
-
-  # The registers that take an input first or launch an output. scan_en and test_mode reach every
-  # scan flop, so they name no port register.
-  set registers {}
-  set clock_sources {}
-  foreach clock [all_clocks] {
-    lappend clock_sources {*}[get_full_name [get_property $clock sources]]
-  }
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $clock_sources || $name in {scan_en test_mode}} continue
-    foreach pin [get_fanout -from $port -flat -endpoints_only] {
-      set cell [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $clock_pins $cell]} {
-        dict set registers $cell 1
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    foreach pin [get_fanin -to $port -flat -startpoints_only] {
-      set cell [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $clock_pins $cell]} {
-        dict set registers $cell 1
-      }
-    }
-  }
+  # the registers that take an input first or launch an output
+  source flow/port_registers.tcl
 
   # rising-edge arrival at each register's clock pin, by clock
   set latencies {}
-  foreach cell [dict keys $registers] {
-    foreach pin [dict get $clock_pins $cell] {
-      set clocks [get_property $pin clocks]
-      if {[llength $clocks] != 1} {
-        error "[get_full_name $pin] is reached by [llength $clocks] clocks in $mode"
-      }
-      dict lappend latencies [get_name $clocks] [get_property $pin arrival_max_rise]
+  foreach pin [port_register_clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $pin] is reached by [llength $clocks] clocks in $mode"
     }
+    dict lappend latencies [get_name $clocks] [get_property $pin arrival_max_rise]
   }
   set channel [open $work/${mode}_$corner.txt w]
   dict for {clock values} $latencies {
