@@ -99,3 +99,39 @@ the 121 violations that the ninth pass's ECO router could not remove. The
 flow's full routes put no signal wire on Metal4 over a macro, so the ECO's
 router now runs with Metal4 obstructions over the macros, taken out before
 the database is written (9a0faa9), and the round ran again.
+
+Run again with the obstructions, the ``shift`` round's router went 4,677,
+466, 352, 145, 117, 96, 95, 95, 44, 44, 44, 7, 7, 5, 5, 5, 4, 4 and 3 after
+iteration 18, and stayed at 3 through iteration 25: one Metal5 short between
+two of its new nets (``net37967`` and ``net38081``) at x 785.5, y 594 um,
+TB2's north-east corner. The landing stopped it there, so the ``mbist``
+round (the first to move a late port register), the final antenna session,
+the GDS and a sign-off run of the ECO'd block did not follow. The
+databases after the antenna stage and after the ``func`` round are kept in
+the build folder.
+
+Own checks and views on the routed wires
+----------------------------------------
+
+``make own-checks`` on ``build_s12w``: scan shift (8 chains of 1,000 to
+1,001 flops, 6,054 shift cycles), scan coverage (8,006 of 8,006 flops, 38
+lock-up latches), four-state reset, spares (worst flop 147.1 um from a
+group, limit 150) and TopMetal2 spacing (0 lines over 5 um, closest 3.05
+um) passed. Utilization could not run, since that build folder holds no
+``place.odb`` (the same reason made sign-off's ``faults`` fail); the
+eleventh pass's placement reads 53.96% in ``check-floorplan``. Decap-share
+failed::
+
+    decap and fill miss the free row area by 1.788%
+
+The open sites are the eight keep-outs at the banks' pin corners and the
+rows that they cross in part, 21,250 um2 on whole sites, where no cell may
+stand. The check now leaves the sites under hard placement blockages out of
+the free area (6aa2c1e); on the same database it reads 0.000% open and 93.4%
+decap, and the planted fault (``cut_decap``, decap cut to 40.7%) still
+fails it.
+
+``make check-model-arcs``: 3,036 port arcs at the three corners, largest
+difference 14.8 ps (slow, ``scan_out[5]`` clock to output). The abstract
+read back with 342 signal and 24 supply pins as placed and the outline of
+2083.20 x 1602.72 um.

@@ -30,8 +30,8 @@ and mutants pass there. Setup misses by 0.106 ns at the slow corner in
 are over the antenna ratio, and one writer output register's clock comes
 0.516 ns after the mean of the port registers (limit 0.5): the antenna stage
 and the ECO are for the first two, and the ECO now moves such a register up
-its clock tree (L36). The eleventh pass's chain through the antenna stage
-and the ECO's rounds was running at the landing. What made the eleventh pass
+its clock tree (L36). The eleventh pass's chain reached the ECO's `shift`
+round, whose router the landing stopped at 3 violations. What made the eleventh pass
 close so much nearer than the tenth (-0.651 ns at its global route, 404
 router violations after iteration 10) is that a cell whose neighbours lie in
 two bands now joins the spine (L33): setup -0.272 ns at the global route,
@@ -93,9 +93,9 @@ and `signoff run signoff/xtc.toml -j 5`.
 | Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.166%, VSS 0.759% (81.5 mW) | sign-off `ir`, `power`, eleventh pass at sign-off | 4753474 |
 | Router violations, antenna nets, DRC, LVS | 0 | 0, 64 (before the antenna round), 0, clean | sign-off, eleventh pass at sign-off | 4753474 |
 | Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, eleventh pass at sign-off | 4753474 |
-| Own checks | pass | 7 of 7 on the ninth pass at sign-off (scan shift, scan coverage, four-state reset, utilization, spares, decap, TopMetal2 spacing: 0 lines over 5 um, closest 3.05 um) | `make own-checks`, ninth pass at sign-off | 4427850 |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 17.7 ps (slow, `rd_ready` clock to output) | `make check-model-arcs`, ninth pass at sign-off | 4427850 |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, ninth pass at sign-off | 4427850 |
+| Own checks | pass | eleventh pass at sign-off: scan shift (8 chains, 1,000 to 1,001 flops), scan coverage (8,006 of 8,006 flops), four-state reset, spares and TopMetal2 spacing (0 lines over 5 um, closest 3.05 um) pass; utilization could not run there (that build folder holds no placed database; 53.96% at the eleventh pass's placement in `check-floorplan`); decap-share failed at 1.788% of the rows left open, the keep-outs' sites, and passes on the same database since 6aa2c1e (0.000% open, 93.4% decap) | `make own-checks`, eleventh pass at sign-off; `decap_share.tcl` by hand | 4753474, 6aa2c1e |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 14.8 ps (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, eleventh pass at sign-off | 4753474 |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, eleventh pass at sign-off | 4753474 |
 | MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the second pass's netlist | `tb/run_mbist_faults.sh` | afd000c |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
@@ -153,10 +153,11 @@ Open, each with its figure in `signoff/pending` or above:
   on its own estimate and routed 604 nets to zero violations (record
   *Eleventh pass at sign-off*). Its `shift` round stopped twice in the
   router, first on Metal4 shorts with TB2's supply pins (fixed by the
-  obstructions above); run again, its router was at 95 violations after
-  iterations 5 to 7 on new nets at the spine's west edge beside TB2 and
-  TB4. The `mbist` round, the final antenna session, the GDS and a
-  sign-off run of the ECO'd block had not followed at this commit.
+  obstructions above); run again with them, its router came down from
+  4,677 violations to 3 after iteration 18 and stayed there (one Metal5
+  short between two of its new nets at TB2's north-east corner), and the
+  landing stopped it. The `mbist` round, the final antenna session, the
+  GDS and a sign-off run of the ECO'd block did not follow.
 - The router's tail (L32): on the eleventh pass the violations still
   gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
   east of its keep-out), but the route reached zero after iteration 13 in
