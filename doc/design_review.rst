@@ -560,8 +560,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
      - The eleventh pass's ECO ``func`` round routed its 604 nets to zero
        violations, found 12 nets over the antenna ratio, put in 21 diodes
        and stopped in the router (DRT-0352, input route guides are
-       congested): in the ECO's session the incremental global route holds
-       guides with overflow.
+       congested), in a session whose incremental global route had ended
+       with overflow (GRT-0115).
      - medium
      - The ECO rounds leave antennas to a session of their own after the
        last round (the antenna stage, from ``eco_mbist`` to ``eco``).

@@ -526,11 +526,11 @@ proc set_layer_adjustments {} {
 # The SRAMs' abstracts block Metal1 and Metal3 over the whole macro and leave Metal4 to their supply
 # pins. The ECO's incremental routes could not leave that layer alone: on the ninth pass 90 of the
 # 121 violations that its router left after iteration 12 were Metal4 shorts with the SRAMs' VDD and
-# VSS over TB2 to TB5, and on the eleventh pass the shift round's router stayed at 8 from iteration
-# 21 to 29, all of them Metal4 shorts with the supply pins of TB2 just inside its edge. The routes of
-# the full flow put no signal wire on Metal4 over a macro (none on the ninth pass), so obstructions
-# over every macro hold the ECO's router off it and leave the earlier wires as they are. They come
-# out again before the database is written.
+# VSS over TB2 to TB5, and on the eleventh pass the shift round's router got no lower than 8 up to
+# iteration 31, and the 8 after iteration 28 were all Metal4 shorts with the supply pins of TB2 just
+# inside its edge. The ninth pass's full route put no signal wire on Metal4 over a macro, so
+# obstructions over every macro hold the ECO's router off it and leave the earlier wires as they
+# are. They come out again before the database is written.
 proc macro_metal4_obstructions {} {
   set block [ord::get_db_block]
   set layer [[$block getTech] findLayer Metal4]

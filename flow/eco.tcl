@@ -120,10 +120,10 @@ puts "ECO $mode: $touched nets rerouted"
 
 # routing
 # A round that changed nothing keeps the router's result, and its count, as they are. The antennas
-# of the new wires are repaired in a session of their own after the last round (flow/antenna.tcl):
-# in this session the incremental global route holds guides with overflow, and on the eleventh
-# pass the router stopped on them (DRT-0352, input route guides are congested) once the repair
-# had put in its diodes.
+# of the new wires are repaired in a session of their own after the last round (flow/antenna.tcl).
+# On the eleventh pass, repaired in this session, whose incremental global route ends with overflow
+# (GRT-0115), the router stopped (DRT-0352, input route guides are congested) once the repair had
+# put in its diodes; the antenna stage's own session routes them from the saved guides.
 if {$touched > 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_$stage.rpt
   set obstructions [macro_metal4_obstructions]

@@ -84,21 +84,23 @@ repair then found 12 nets, put in 21 diodes, and the router stopped::
 
     [ERROR DRT-0352] Input route guides are congested.
 
-In the ECO's session the incremental global route holds guides with
-overflow (``GRT-0115``). The rounds now leave antennas to a session of their
+That session's incremental global route had ended with overflow
+(``GRT-0115``); why the router read its guides as congested only in the
+antenna round was not read. The rounds now leave antennas to a session of their
 own after the last round (7e90e01, L35), and the ``func`` round ran again
 with that script (1,312 s).
 
 The ``shift`` round read +0.036 ns of fast hold (its repair's margin is
 0.05 ns); its electrical repair resized 42 cells and put in 6 buffers, its
-hold repair 2 buffers, and it rerouted 120 nets. Its router came down to 8
-violations after iteration 21 and stayed there to iteration 32: all of them
+hold repair 2 buffers, and it rerouted 120 nets. Its router got no lower
+than 8 violations up to iteration 31, and the 8 after iteration 28 were all
 Metal4 shorts of four of the new nets with the supply pins of TB2 just
-inside its top edge (x 750 to 778 um, y 590 to 593.6 um), the class of 90 of
-the 121 violations that the ninth pass's ECO router could not remove. The
-flow's full routes put no signal wire on Metal4 over a macro, so the ECO's
-router now runs with Metal4 obstructions over the macros, taken out before
-the database is written (9a0faa9), and the round ran again.
+inside its top edge (x 750 to 778 um, y 590 to 593.6 um), the class of 90
+of the 121 violations that the ninth pass's ECO router could not remove.
+The ninth pass's full route put no signal wire on Metal4 over a macro (a
+count over its DEF), so the ECO's router now runs with Metal4 obstructions
+over the macros, taken out before the database is written (9a0faa9), and
+the round ran again.
 
 Run again with the obstructions, the ``shift`` round's router went 4,677,
 466, 352, 145, 117, 96, 95, 95, 44, 44, 44, 7, 7, 5, 5, 5, 4, 4 and 3 after
