@@ -103,14 +103,24 @@ over the macros, taken out before the database is written (9a0faa9), and
 the round ran again.
 
 Run again with the obstructions, the ``shift`` round's router went 4,677,
-466, 352, 145, 117, 96, 95, 95, 44, 44, 44, 7, 7, 5, 5, 5, 4, 4 and 3 after
-iteration 18, and stayed at 3 through iteration 25: one Metal5 short between
-two of its new nets (``net37967`` and ``net38081``) at x 785.5, y 594 um,
-TB2's north-east corner. The landing stopped it there, so the ``mbist``
-round (the first to move a late port register), the final antenna session,
-the GDS and a sign-off run of the ECO'd block did not follow. The
-databases after the antenna stage and after the ``func`` round are kept in
-the build folder.
+466, 352, 145, 117, 96, 95, 95, 44, 44, 44, 7, 7, 5, 5, 5, 4, 4, 3 (after
+iteration 18; one Metal5 short between two of its new nets at TB2's
+north-east corner) and 3 up to iteration 25, and 0 after iteration 26
+(1,702 s for the round).
+
+The ``mbist`` round then read, on the extraction of the ``shift`` round's
+wires, setup of -1.281 ns (TNS -16.72, 40 endpoints) at
+``u_engine.g_two_units.u_butterfly0.im_sum_23__reg`` and ``re_sum_23``,
+and ``u_engine.u_control.pipe_op[1]_7__reg``, where the ``func`` round had
+started from -0.287 ns and ended its sizing at +0.021 ns on estimates (wire
+load models on its new nets). So the ``func`` round's repair and route made
+these paths about 1 ns slower on extracted wires than its own estimate; the
+cause was not read. The ``mbist`` round moved the late writer register two
+levels up its tree (read there at 0.714 ns after the mean) and sized setup
+to -0.338 ns on its estimates, and its route was running when the landing
+came; the final antenna session, the GDS and a sign-off run of the ECO'd
+block did not follow. The databases of the antenna stage and of each ECO
+round are kept in the build folder.
 
 Own checks and views on the routed wires
 ----------------------------------------

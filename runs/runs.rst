@@ -742,12 +742,12 @@ before the clock tree, with no timing read.
      - 65,040, 1,116,208
      - ``018_eleventh_pass_at_signoff.rst``
    * - eleventh pass, antenna stage and ECO (``build_s12m``)
-     - 017ff1e for the antenna stage, the ECO scripts of 7e90e01 (``func``) and 9a0faa9 (``shift``)
-     - antenna stage to zero; ECO ``func`` round done; ``shift`` round's route stopped by the landing at 3 violations after iteration 25
-     - -0.287 (extracted, before the ECO's repair); +0.021 after its sizing (estimate)
+     - 017ff1e for the antenna stage, the ECO scripts of 7e90e01 (``func``) and 9a0faa9 (``shift``, ``mbist``)
+     - antenna stage to zero; ECO ``func`` and ``shift`` rounds routed to zero; ``mbist`` round's route running at the landing
+     - -0.287 (extracted, before the ECO's repair); +0.021 after its sizing (estimate); -1.281 (extracted, before the ``mbist`` round)
      - -2.00
      - -0.009 (extracted, fast)
      - 0
-     - 0 after the antenna stage and after the ``func`` round; 3 in the ``shift`` round
+     - 0 after the antenna stage and after the ``func`` and ``shift`` rounds
      - 65,040 (before the ECO)
      - ``018_eleventh_pass_at_signoff.rst``

@@ -30,8 +30,10 @@ and mutants pass there. Setup misses by 0.106 ns at the slow corner in
 are over the antenna ratio, and one writer output register's clock comes
 0.516 ns after the mean of the port registers (limit 0.5): the antenna stage
 and the ECO are for the first two, and the ECO now moves such a register up
-its clock tree (L36). The eleventh pass's chain reached the ECO's `shift`
-round, whose router the landing stopped at 3 violations. What made the eleventh pass
+its clock tree (L36). The eleventh pass's chain reached the ECO's `mbist`
+round, which found setup 1 ns worse after the earlier rounds' repair and
+routes (-1.281 ns on extracted wires), so the ECO as it stands does not
+close the block. What made the eleventh pass
 close so much nearer than the tenth (-0.651 ns at its global route, 404
 router violations after iteration 10) is that a cell whose neighbours lie in
 two bands now joins the spine (L33): setup -0.272 ns at the global route,
@@ -149,22 +151,24 @@ Open, each with its figure in `signoff/pending` or above:
 
 - No pass has yet been signed off with its antenna round and ECO. The
   eleventh pass's antenna stage left no net over the ratio (64 before it,
-  one round, 536 s), and its ECO's `func` round sized setup to +0.021 ns
-  on its own estimate and routed 604 nets to zero violations (record
-  *Eleventh pass at sign-off*). Its `shift` round stopped twice in the
-  router, first on Metal4 shorts with TB2's supply pins (fixed by the
-  obstructions above); run again with them, its router came down from
-  4,677 violations to 3 after iteration 18 and stayed there (one Metal5
-  short between two of its new nets at TB2's north-east corner), and the
-  landing stopped it. The `mbist` round, the final antenna session, the
-  GDS and a sign-off run of the ECO'd block did not follow.
+  one round, 536 s). Its ECO's `func` round sized setup from -0.287 to
+  +0.021 ns on its own estimate and routed 604 nets to zero violations,
+  and its `shift` round, after the Metal4 obstructions, routed to zero too
+  (record *Eleventh pass at sign-off*). But the `mbist` round read setup
+  at -1.281 ns on the extracted wires of those rounds (butterfly 0's sums
+  and the engine's operation pipeline), about 1 ns worse than the `func`
+  round's estimate, for a cause not yet read, and sized it only to -0.338
+  ns; its route, the final antenna session, the GDS and a sign-off run of
+  the ECO'd block did not run before the landing. The routed wires before
+  the ECO stay the best sign-off figures (-0.106 ns).
 - The router's tail (L32): on the eleventh pass the violations still
   gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
   east of its keep-out), but the route reached zero after iteration 13 in
   3,833 s.
 - Port skew on `clk` (L36): 0.516 ns at the slow corner in `func` and
-  `mbist` on the eleventh pass's routed wires (limit 0.5); the ECO's move
-  of that register has not run yet.
+  `mbist` on the eleventh pass's routed wires (limit 0.5); the ECO's
+  `mbist` round moved that register two levels up its tree, and no
+  sign-off run has read the result.
 - Registers against the RTL: with equal registers kept apart, the `rtl`
   check passes on the eleventh pass's routed wires, with 432 of 27,955
   compare points resting on random cycles. Twenty-two RTL registers
