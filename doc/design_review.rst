@@ -565,7 +565,9 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
      - medium
      - The ECO rounds leave antennas to a session of their own after the
        last round (the antenna stage, from ``eco_mbist`` to ``eco``).
-     - Record *Eleventh pass at sign-off*.
+     - Record *Eleventh pass at sign-off*: the final antenna session
+       repaired 13 nets to none, and sign-off's antenna check passes on
+       the ECO'd block.
    * - L36
      - Sign-off's clocks check on the eleventh pass's routed wires failed
        port skew on ``clk`` at the slow corner in ``func`` and ``mbist``:
@@ -576,4 +578,18 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
      - In the ``func`` and ``mbist`` ECO rounds a port register more than
        0.55 ns after its clock's mean (as the ECO session reads arrivals)
        hangs on the net that drives its leaf buffer, up to three levels.
-     - Record *Eleventh pass at sign-off*.
+     - Record *Eleventh pass at sign-off*: port skew 0.337 ns on the ECO'd
+       block, the clocks check passes.
+   * - L37
+     - The ECO makes setup worse. On the eleventh pass's routed wires
+       sign-off read -0.106 ns (2 endpoints); after the ECO's three rounds
+       it read -3.049 ns (108 endpoints, TNS -154.1) through butterfly 0,
+       and the ECO's own extraction already read -1.281 ns after its
+       ``func`` and ``shift`` rounds, whose repairs had estimated +0.021 ns
+       on wire load models for the nets that they changed. Wire length
+       grew by 2.3%.
+     - high
+     - None yet: where the changed nets run, and why they are slower, was
+       not read. Until then the routed wires before the ECO hold the best
+       figures.
+     - Record *Eleventh pass at sign-off*; open.

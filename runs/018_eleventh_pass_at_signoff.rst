@@ -113,14 +113,80 @@ wires, setup of -1.281 ns (TNS -16.72, 40 endpoints) at
 ``u_engine.g_two_units.u_butterfly0.im_sum_23__reg`` and ``re_sum_23``,
 and ``u_engine.u_control.pipe_op[1]_7__reg``, where the ``func`` round had
 started from -0.287 ns and ended its sizing at +0.021 ns on estimates (wire
-load models on its new nets). So the ``func`` round's repair and route made
-these paths about 1 ns slower on extracted wires than its own estimate; the
-cause was not read. The ``mbist`` round moved the late writer register two
-levels up its tree (read there at 0.714 ns after the mean) and sized setup
-to -0.338 ns on its estimates, and its route was running when the landing
-came; the final antenna session, the GDS and a sign-off run of the ECO'd
-block did not follow. The databases of the antenna stage and of each ECO
-round are kept in the build folder.
+load models on its new nets). The ``mbist`` round moved the late writer
+register two levels up its tree (read there at 0.714 ns after the mean),
+sized setup to -0.338 ns on its estimates and routed its 131 nets to zero
+violations (1,140 s). The final antenna session repaired 13 nets in one
+round to none (453 s).
+
+The ECO'd block at sign-off
+---------------------------
+
+``build_s12M`` takes that chain through the finishing stage, ``make
+handoff`` (``NUM_THREADS=8``) and ``signoff run signoff/xtc.toml -j 14``,
+with the pending rows of the routed wires' run (ECO scripts of 7e90e01 for
+its ``func`` round, 9a0faa9 for ``shift`` and ``mbist``). The run's last
+line::
+
+    SIGNOFF FAIL xtc (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack, rebuilt, record; not applicable: lock, frozen, levels
+
+Antenna and clocks failed only on their pending rows; routing, DRC, LVS
+(183,762 instances, 65,751 nets, 344 ports), rtl, crossings, parasitics,
+faults, gate-level bench, power and IR pass, and ``make own-checks`` passes
+7 of 7 on it (utilization 53.96%, decap 93.4% of the free rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed wires (before the ECO)
+     - After the antenna stage and the ECO
+   * - Setup, slow, ``func`` and ``mbist``
+     - -0.106 ns (2 endpoints)
+     - -3.049 ns (108 endpoints, TNS -154.1),
+       ``u_engine.u_crossbar.set0_twiddle_9__reg`` to
+       ``u_engine.g_two_units.u_butterfly0.im_sum_23__reg``
+   * - Setup, typical and fast, ``func``
+     - +2.160 / +2.564 ns
+     - +0.706 / +2.216 ns
+   * - Hold, ``func`` slow / typical / fast
+     - +0.111 / +0.068 / +0.035 ns
+     - +0.178 / +0.111 / +0.057 ns
+   * - Port skew on ``clk``, slow, ``func`` (limit 0.5 ns)
+     - 0.516 ns
+     - 0.337 ns (``u_engine.g_two_units.u_butterfly0.im_carry_19__reg``)
+   * - Clock slew at typical (limit 150 ps)
+     - 133.0 ps
+     - 133.3 ps
+   * - Antenna nets
+     - 64
+     - 0
+   * - Slew pins over, slow
+     - none
+     - 2 in every mode (``_50989_/A`` 2.665 ns, ``_50661_/B`` 2.583 ns,
+       against 2.507)
+   * - Static IR drop, VDD / VSS (limit 1.6%)
+     - 1.166% / 0.759%
+     - 1.226% / 0.786%
+   * - Power at the workload
+     - 81.5 mW
+     - 81.9 mW
+   * - Cells, cell area, wire length
+     - 65,040, 1,116,208 um2, 5,036,259 um
+     - 65,338, 1,119,612 um2, 5,150,310 um
+   * - Model arcs (3,036), largest difference
+     - 14.8 ps
+     - 14.9 ps
+
+The ECO as it stands makes the block's setup much worse. Its repairs work
+on estimates for the nets that they change (wire load models), and the
+worst setup, now through butterfly 0, read -1.281 ns on the ECO's own
+extraction after the ``func`` and ``shift`` rounds and -3.049 ns at
+sign-off after the ``mbist`` round, against -0.287 and -0.106 ns before the
+ECO. Where the changed nets now run, and why they are so much slower, was
+not read; the wire length grew by 114,051 um (2.3%). The port-register move
+brought the port skew within its limit, and the antenna sessions leave no
+net over the ratio.
 
 Own checks and views on the routed wires
 ----------------------------------------

@@ -741,9 +741,19 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 64 antenna nets
      - 65,040, 1,116,208
      - ``018_eleventh_pass_at_signoff.rst``
+   * - eleventh pass after the ECO at sign-off (``build_s12M``)
+     - 017ff1e to the route, the antenna stage of 017ff1e, the ECO of 7e90e01 and 9a0faa9, 9a0faa9 for the rest
+     - full sign-off run: SIGNOFF FAIL (electrical; antenna and clocks only on their pending rows)
+     - -3.049
+     - -154.1
+     - +0.057
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,338, 1,119,612
+     - ``018_eleventh_pass_at_signoff.rst``
    * - eleventh pass, antenna stage and ECO (``build_s12m``)
      - 017ff1e for the antenna stage, the ECO scripts of 7e90e01 (``func``) and 9a0faa9 (``shift``, ``mbist``)
-     - antenna stage to zero; ECO ``func`` and ``shift`` rounds routed to zero; ``mbist`` round's route running at the landing
+     - antenna stage to zero; ECO ``func``, ``shift`` and ``mbist`` rounds routed to zero; final antenna session to zero
      - -0.287 (extracted, before the ECO's repair); +0.021 after its sizing (estimate); -1.281 (extracted, before the ``mbist`` round)
      - -2.00
      - -0.009 (extracted, fast)

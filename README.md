@@ -20,25 +20,26 @@ global route stage with `flow/congestion_map.py`); its signal layers are
 Metal2 to Metal5, so its percentages do not compare with the maps of
 earlier passes, which counted Metal1 too.
 
-The design is **not signed off**. The last full `signoff` run is the
-eleventh pass's routed wires, taken through fill, GDS and the hand-off views
-without their antenna round and ECO (record *Eleventh pass at sign-off*,
-scripts of 4753474 after the route). It gives SIGNOFF FAIL, but routing,
-DRC, LVS, crossings, rtl, equivalence, the gate-level bench, power, IR drop
-and mutants pass there. Setup misses by 0.106 ns at the slow corner in
-`func` and `mbist` (2 endpoints; the ninth pass missed by 0.754 ns), 64 nets
-are over the antenna ratio, and one writer output register's clock comes
-0.516 ns after the mean of the port registers (limit 0.5): the antenna stage
-and the ECO are for the first two, and the ECO now moves such a register up
-its clock tree (L36). The eleventh pass's chain reached the ECO's `mbist`
-round, which found setup 1 ns worse after the earlier rounds' repair and
-routes (-1.281 ns on extracted wires), so the ECO as it stands does not
-close the block. What made the eleventh pass
-close so much nearer than the tenth (-0.651 ns at its global route, 404
-router violations after iteration 10) is that a cell whose neighbours lie in
-two bands now joins the spine (L33): setup -0.272 ns at the global route,
-and the router at zero after iteration 13 in 3,833 s. The hand-off views in
-`views/` are still the second pass's.
+The design is **not signed off**. Two full `signoff` runs read the eleventh
+pass (record *Eleventh pass at sign-off*). On its routed wires, taken
+through fill, GDS and the hand-off views without the antenna stage and the
+ECO (scripts of 4753474 after the route), routing, DRC, LVS, crossings,
+rtl, equivalence, the gate-level bench, power, IR drop and mutants pass;
+setup misses by 0.106 ns at the slow corner in `func` and `mbist` (2
+endpoints; the ninth pass missed by 0.754 ns), 64 nets are over the
+antenna ratio and one writer output register's clock comes 0.516 ns after
+the mean of the port registers (limit 0.5). Through the whole chain, with
+the antenna stage and the ECO's three rounds (scripts of 9a0faa9 for the
+last two), the antenna nets and the port skew are closed (0 nets, 0.337
+ns, L35 and L36), routing, DRC, LVS and the own checks (7 of 7) pass, but
+setup falls to -3.049 ns (108 endpoints) through butterfly 0 and two pins
+break the slew limit: the ECO, which repairs on estimates for the nets
+that it changes, makes the block slower (L37, open). What made the
+eleventh pass come so much nearer than the tenth (-0.651 ns at its global
+route, 404 router violations after iteration 10) is that a cell whose
+neighbours lie in two bands now joins the spine (L33): setup -0.272 ns at
+the global route, and the router at zero after iteration 13 in 3,833 s.
+The hand-off views in `views/` are still the second pass's.
 
 ## Targets and results
 
@@ -68,7 +69,10 @@ floorplan, scan replacement and grid, whose scripts those commits do not
 change (`NUM_THREADS=8`), and "eleventh pass at sign-off" is its routed
 wires taken as the antenna and ECO stages' output, then the scripts of
 4753474 from the finishing stage to the hand-off views (`NUM_THREADS=4`)
-and `signoff run signoff/xtc.toml -j 5`.
+and `signoff run signoff/xtc.toml -j 5`; "eleventh pass after the ECO" is
+the same route through the antenna stage (017ff1e), the ECO (7e90e01 for
+its `func` round, 9a0faa9 for the others), the finishing stage and the
+views (`NUM_THREADS=8` to 14) and `signoff run signoff/xtc.toml -j 14`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -87,17 +91,17 @@ and `signoff run signoff/xtc.toml -j 5`.
 | Setup and hold after the global route's repair, func | met | -0.272 ns (TNS -1.20), +0.045 ns on the eleventh pass; tenth pass -0.651 ns (TNS -6.17), +0.023 ns | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
 | Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL: clocks failed (port skew), parasitics and electrical passed but their old pending rows failed, faults could not run its utilization fault (no placed database in that build folder); antenna, slack, rebuilt, record open | `signoff run signoff/xtc.toml`, eleventh pass at sign-off | 4753474 |
-| Setup, slow corner, func / mbist / shift | met | -0.106 (2 endpoints, 0.131 ns in all) / -0.106 / +16.021 ns, before the ECO; ninth pass -0.754 | sign-off `slack`, eleventh pass at sign-off | 4753474 |
-| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.035 / +0.186, +0.092, +0.038 / +0.111, +0.068, +0.035 ns | sign-off `slack`, eleventh pass at sign-off | 4753474 |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.0 ps; 0.516 ns on `clk` at the slow corner in `func` and `mbist` (one writer output register), 0.588 ns in shift | sign-off `clocks`, eleventh pass at sign-off | 4753474 |
-| Slew and capacitance, slow corner | none over | none in any mode, before the ECO | sign-off `electrical`, eleventh pass at sign-off | 4753474 |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.166%, VSS 0.759% (81.5 mW) | sign-off `ir`, `power`, eleventh pass at sign-off | 4753474 |
-| Router violations, antenna nets, DRC, LVS | 0 | 0, 64 (before the antenna round), 0, clean | sign-off, eleventh pass at sign-off | 4753474 |
+| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL after the ECO: electrical failed (2 slew pins), antenna and clocks passed but their old pending rows failed; slack, rebuilt, record open. Before the ECO: clocks failed (port skew), antenna, slack, rebuilt, record open | `signoff run signoff/xtc.toml`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
+| Setup, slow corner, func / mbist / shift | met | -0.106 (2 endpoints, 0.131 ns in all) / -0.106 / +16.021 ns before the ECO; -3.049 (108 endpoints, TNS -154.1) / -3.049 / +15.993 ns after it | sign-off `slack`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
+| Hold, func / mbist / shift, slow, typical, fast | met | before the ECO +0.111, +0.068, +0.035 / +0.186, +0.092, +0.038 / +0.111, +0.068, +0.035 ns; after it +0.178, +0.111, +0.057 / +0.208, +0.114, +0.057 / +0.178, +0.111, +0.058 ns | sign-off `slack`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.3 ps; 0.337 ns on `clk` at the slow corner after the ECO (0.516 ns before it, one writer output register), 0.579 ns in shift | sign-off `clocks`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
+| Slew and capacitance, slow corner | none over | none before the ECO; 2 slew pins in every mode after it (`_50989_/A` 2.665 ns against 2.507) | sign-off `electrical`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.226%, VSS 0.786% (81.9 mW) after the ECO; 1.166% and 0.759% before it | sign-off `ir`, `power`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,762 instances, 65,751 nets, 344 ports) after the ECO; 0, 64, 0, clean before the antenna stage | sign-off, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
 | Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, eleventh pass at sign-off | 4753474 |
-| Own checks | pass | eleventh pass at sign-off: scan shift (8 chains, 1,000 to 1,001 flops), scan coverage (8,006 of 8,006 flops), four-state reset, spares and TopMetal2 spacing (0 lines over 5 um, closest 3.05 um) pass; utilization could not run there (that build folder holds no placed database; 53.96% at the eleventh pass's placement in `check-floorplan`); decap-share failed at 1.788% of the rows left open, the keep-outs' sites, and passes on the same database since 6aa2c1e (0.000% open, 93.4% decap) | `make own-checks`, eleventh pass at sign-off; `decap_share.tcl` by hand | 4753474, 6aa2c1e |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 14.8 ps (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, eleventh pass at sign-off | 4753474 |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, eleventh pass at sign-off | 4753474 |
+| Own checks | pass | 7 of 7 after the ECO (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares, decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um) | `make own-checks`, eleventh pass after the ECO | 9a0faa9 with the decap check of 6aa2c1e |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 14.9 ps (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, eleventh pass after the ECO | 9a0faa9 |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, eleventh pass after the ECO | 9a0faa9 |
 | MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the second pass's netlist | `tb/run_mbist_faults.sh` | afd000c |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
@@ -109,7 +113,7 @@ Closed: the specification with its floorplan, clocking and corrected size, the
 interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
 the sixth, L27 from the seventh, L28 from the eighth, L29 to L32 from the
-ninth, L33 and L34 from the tenth, L35 and L36 from the eleventh), the bit-exact model and its tests, the full
+ninth, L33 and L34 from the tenth, L35 to L37 from the eleventh), the bit-exact model and its tests, the full
 RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
 separator's adders (L19) and the subtractor's queue heads (L22, proven equal
 by `make proof`), the self-checking testbench (bench, coverage and mutants
@@ -149,26 +153,18 @@ longer counts the sites under the keep-outs as free row area.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- No pass has yet been signed off with its antenna round and ECO. The
-  eleventh pass's antenna stage left no net over the ratio (64 before it,
-  one round, 536 s). Its ECO's `func` round sized setup from -0.287 to
-  +0.021 ns on its own estimate and routed 604 nets to zero violations,
-  and its `shift` round, after the Metal4 obstructions, routed to zero too
-  (record *Eleventh pass at sign-off*). But the `mbist` round read setup
-  at -1.281 ns on the extracted wires of those rounds (butterfly 0's sums
-  and the engine's operation pipeline), about 1 ns worse than the `func`
-  round's estimate, for a cause not yet read, and sized it only to -0.338
-  ns; its route, the final antenna session, the GDS and a sign-off run of
-  the ECO'd block did not run before the landing. The routed wires before
-  the ECO stay the best sign-off figures (-0.106 ns).
+- The ECO makes setup worse (L37): through the eleventh pass's antenna
+  stage and the ECO's three rounds, sign-off's setup went from -0.106 to
+  -3.049 ns (108 endpoints, TNS -154.1) through butterfly 0, and two pins
+  broke the slew limit. The ECO's own extraction read -1.281 ns after its
+  `func` and `shift` rounds, whose repairs had estimated +0.021 ns on wire
+  load models for the nets that they changed. Where those nets now run was
+  not read. The antenna sessions and the port-register move did close
+  their items (0 antenna nets, port skew 0.337 ns).
 - The router's tail (L32): on the eleventh pass the violations still
   gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
   east of its keep-out), but the route reached zero after iteration 13 in
   3,833 s.
-- Port skew on `clk` (L36): 0.516 ns at the slow corner in `func` and
-  `mbist` on the eleventh pass's routed wires (limit 0.5); the ECO's
-  `mbist` round moved that register two levels up its tree, and no
-  sign-off run has read the result.
 - Registers against the RTL: with equal registers kept apart, the `rtl`
   check passes on the eleventh pass's routed wires, with 432 of 27,955
   compare points resting on random cycles. Twenty-two RTL registers
