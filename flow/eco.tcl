@@ -123,7 +123,7 @@ puts "ECO $mode: $touched nets rerouted"
 # of the new wires are repaired in a session of their own after the last round (flow/antenna.tcl).
 # On the eleventh pass, repaired in this session, whose incremental global route ends with overflow
 # (GRT-0115), the router stopped (DRT-0352, input route guides are congested) once the repair had
-# put in its diodes; the antenna stage's own session routes them from the saved guides.
+# put in its diodes; in the antenna stage's own session the same repair routed its 13 nets to zero.
 if {$touched > 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_$stage.rpt
   set obstructions [macro_metal4_obstructions]
