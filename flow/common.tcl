@@ -48,9 +48,18 @@ proc set_wire_estimates {} {
 }
 
 # timing views, slow and fast, SRAMs in both
+# Sign-off reads the cell library from the flow platform (revision 0.1.3). The kit's own copy
+# (0.1.4) gives every input pin a capacitance range, whose top makes a path about 2.5% slower: on the
+# eleventh pass's routed wires -0.282 ns of setup where sign-off read -0.106. The stages up to routing
+# keep the kit's copy as a margin, and the ECO, which closes against sign-off, sets cell_views to
+# signoff before it sources this file.
+set cell_lib_dir $kit/sg13g2_stdcell/lib
+if {[info exists cell_views] && $cell_views eq "signoff"} {
+  set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+}
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -167,34 +176,30 @@ proc antenna_net_count {report_file} {
 source flow/port_registers.tcl
 
 # Port registers whose clock comes late
-# Sign-off holds each port register's clock arrival within 0.5 ns of the mean of its clock's port
-# registers. On the eleventh pass's routed wires one writer output register
-# (u_binproc.u_writer.even_q_72__reg) came 0.516 ns after the mean at the slow corner, at the end of
-# the eighth buffer level behind the writer's clock gate. A port register more than the margin after
-# its clock's mean moves up its tree, one buffer level at a time, to the net that drives its leaf
-# buffer, while that buffer is a clock tree buffer. Returns the registers moved.
-proc hang_late_port_registers {margin} {
+# Sign-off holds each port register's clock arrival within 0.5 ns of its clock's mean arrival over
+# every register, the mean that the port budgets are written against, and takes a pin's arrival
+# midway between its early and late paths. On the eleventh pass's routed wires one writer output
+# register (u_binproc.u_writer.even_q_72__reg) came 0.516 ns after that mean at the slow corner, at
+# the end of the eighth buffer level behind the writer's clock gate. A port register more than the
+# margin after its clock's mean at the corner moves up its tree, one buffer level at a time, to the
+# net that drives its leaf buffer, while that buffer is a clock tree buffer. Both figures come from
+# the helper that the constraints source for the port budgets. Returns the registers moved.
+proc hang_late_port_registers {margin corner} {
   set block [ord::get_db_block]
-  set arrivals [dict create]
-  foreach pin [port_register_clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} continue
-    dict set arrivals [get_full_name $pin] [list [get_name $clocks] [get_property $pin arrival_max_rise]]
-  }
   set means [dict create]
-  dict for {pin entry} $arrivals {
-    lassign $entry clock arrival
-    dict lappend means $clock $arrival
-  }
-  dict for {clock values} $means {
-    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
   set moved {}
-  dict for {pin entry} $arrivals {
-    lassign $entry clock arrival
-    set late [expr {$arrival - [dict get $means $clock] - $margin}]
+  foreach pin [port_register_clock_pins] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict size $arrivals] != 1} continue
+    set clock [lindex [dict keys $arrivals] 0]
+    if {![dict exists $arrivals $clock $corner]} continue
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock $corner]
+    }
+    set after_mean [expr {[sta::time_sta_ui [dict get $arrivals $clock $corner]] - [dict get $means $clock]}]
+    set late [expr {$after_mean - $margin}]
     if {$late <= 0} continue
-    set iterm [$block findITerm $pin]
+    set iterm [$block findITerm [get_full_name $pin]]
     set steps 0
     while {$late > 0 && $steps < 3} {
       set net [$iterm getNet]
@@ -211,7 +216,7 @@ proc hang_late_port_registers {margin} {
       set late [expr {$late - 0.12}]
     }
     if {$steps} {
-      lappend moved [list $pin [format %.3f [expr {$arrival - [dict get $means $clock]}]] $steps]
+      lappend moved [list [get_full_name $pin] [format %.3f $after_mean] $steps]
     }
   }
   return $moved

@@ -2,6 +2,7 @@
 # then an incremental route of what changed
 # The timer holds one mode a session, so make runs a round for func, shift and mbist in turn, each
 # on the parasitics extracted from the round before.
+set cell_views signoff
 source flow/common.tcl
 set mode $::env(MODE)
 set stage $::env(TO)
@@ -61,44 +62,128 @@ set before [net_signatures]
 # repair
 # Decap and filler close every gap of the rows, so they come out for the repair and go back after it.
 remove_fillers
-set masters [dict create]
+set original [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set original [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
 # Port registers that come late after their clock's mean, in the modes where sign-off allows 0.5 ns
-# (1.2 ns in shift). This session's arrivals put the eleventh pass's late writer register 0.713 ns
-# after the mean where sign-off read 0.516, and two butterfly registers at 0.50 and 0.503 that
-# sign-off did not count, so the margin here is 0.55 ns.
+# (1.2 ns in shift), with 0.05 ns to spare.
 if {$mode ne "shift"} {
-  set moved [hang_late_port_registers 0.55]
+  set moved [hang_late_port_registers 0.45 slow]
   puts "ECO $mode: [llength $moved] port registers moved up their clock trees: $moved"
 }
-repair_design {*}$design_repair_options
-# Setup repair here only sizes, swaps and clones: new buffers can come as chains (see the global
-# route's repair), and remove_buffers stops in the global router once it holds routes.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_utilization 75
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -max_utilization 75
 
-# Cells that the repair left as they were are locked while the new and resized ones are legalized,
-# so that no routed net moves only to make room.
-set locked {}
+# Only cells with room beside them in their row may grow. The rows are full around the spine, and
+# on the eleventh pass the legalizer put grown cells up to 96 um away from their nets, whose new
+# wires then cost more than the sizing gained: setup read -3.05 ns at sign-off after that ECO, where
+# its starting wires read -0.03 ns in sign-off's views. A cell may grow by its own width at most,
+# into the gaps on its two sides.
+set rows [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set held {}
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] left right inst
+    set room 0
+    if {$index > 0} {
+      set room [expr {$room + $left - [lindex $cells $index-1 1]}]
+    }
+    if {$index < $count - 1} {
+      set room [expr {$room + [lindex $cells $index+1 0] - $right}]
+    }
+    if {$room < $right - $left && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+puts "ECO $mode: [llength $held] cells without room to grow are held as they are"
+
+# No electrical repair in the ECO. The timer counts the antenna diodes as loads, which sign-off leaves
+# aside: on the eleventh pass's routed wires it reads 16 loads on u_binproc.u_se.u_port.rdata_50__reg/Q
+# and 0.38 pF on u_engine.u_aux.aux_rdata_51__reg/Q, where sign-off counts 6 and finds no pin over
+# its limits. Setup repair only sizes and swaps pins, since a new buffer needs a site and a route.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -max_utilization 75
+repair_timing -hold -hold_margin 0.01 -max_buffer_percent 1 -max_utilization 75
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
-puts "ECO $mode: [llength $locked] cells locked for the legalization"
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalized,
+# so that no routed net moves only to make room. A resized cell that the legalizer still moves more
+# than 5 um goes back to its old master and site.
+proc legalize_changed_cells {original} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} continue
+    lassign [dict get $original $name] master x y
+    if {$master eq [$inst getMaster] && [list $x $y] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set far {}
+  set limit [expr {5 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name]} continue
+    lassign [dict get $original $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
+      lappend far $inst
+    }
+  }
+  return $far
+}
+set far [legalize_changed_cells $original]
+puts "ECO $mode: [llength $far] resized cells moved more than 5 um: [lmap inst $far { $inst getName }]"
+if {[llength $far]} {
+  foreach inst $far {
+    lassign [dict get $original [$inst getName]] master x y
+    $inst swapMaster $master
+    $inst setLocation $x $y
+  }
+  set far [legalize_changed_cells $original]
+  if {[llength $far]} {
+    error "ECO $mode: [llength $far] cells still more than 5 um from their sites after going back"
+  }
+}
 check_placement -verbose
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]] && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      lappend changed "$name new [[$inst getMaster] getName]"
+    }
+  } elseif {[lindex [dict get $original $name] 0] ne [$inst getMaster]} {
+    lappend changed "$name [[lindex [dict get $original $name] 0] getName] to [[$inst getMaster] getName]"
+  }
+}
+puts "ECO $mode: [llength $changed] cells changed"
+foreach line $changed {
+  puts "  $line"
+}
+puts [format "$mode after the repair, on estimates for the changed nets: slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # wires of the touched nets
 # The incremental global route gives changed nets new guides, but their old wires stay in the database
