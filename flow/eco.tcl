@@ -75,17 +75,69 @@ if {$mode ne "shift"} {
   puts "ECO $mode: [llength $moved] port registers moved up their clock trees: $moved"
 }
 
+# Drivers over their capacitance limit on the extracted loads grow to the smallest size of their cell
+# that carries the load, before any cell is held. repair_design estimates the wires again: on the
+# eleventh pass it reported the two registers of the third read port that the antenna stage's new
+# routes had taken over 0.3 pF as repaired, and changed nothing. The ECO has no other electrical
+# repair. The timer counts antenna diodes among a net's fanout, which sign-off leaves out, and 40
+# nets are over the limit of 8 only through their diodes.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+  lappend masters {*}[lmap master [$lib getMasters] { $master getName }]
+}
+foreach pin [capacitance_violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO $mode: no pin $pin in the database"
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+  set sizes [lsort -integer [lmap name [lsearch -all -inline -regexp $masters "^${family}_\\d+\$"] { lindex [split $name _] end }]]
+  foreach larger $sizes {
+    if {$larger <= $size} continue
+    $inst swapMaster [[ord::get_db] findMaster ${family}_$larger]
+    if {$pin ni [capacitance_violators]} break
+  }
+  puts "ECO $mode: $pin over its capacitance limit, [$inst getName] now [[$inst getMaster] getName]"
+}
+
 # Only cells with room beside them in their row may grow. The rows are full around the spine, and
 # on the eleventh pass the legalizer put grown cells up to 96 um away from their nets, whose new
 # wires then cost more than the sizing gained: setup read -3.05 ns at sign-off after that ECO, where
-# its starting wires read -0.03 ns in sign-off's views. A cell may grow by its own width at most,
-# into the gaps on its two sides.
+# its starting wires read -0.03 ns in sign-off's views. A cell is held unless the gaps in its row
+# within 5 um of it take the next size of its cell.
+set growth [dict create]
+foreach name $masters {
+  if {![regexp {^(.*)_(\d+)$} $name -> family size]} continue
+  set width [[[ord::get_db] findMaster $name] getWidth]
+  foreach other [lsearch -all -inline -regexp $masters "^${family}_\\d+\$"] {
+    set other_size [lindex [split $other _] end]
+    if {$other_size <= $size} continue
+    set added [expr {[[[ord::get_db] findMaster $other] getWidth] - $width}]
+    if {![dict exists $growth $name] || $added < [dict get $growth $name]} {
+      dict set growth $name $added
+    }
+  }
+}
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
 set held {}
 dict for {y cells} $rows {
   set cells [lsort -integer -index 0 $cells]
@@ -93,13 +145,21 @@ dict for {y cells} $rows {
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $cells $index] left right inst
     set room 0
-    if {$index > 0} {
-      set room [expr {$room + $left - [lindex $cells $index-1 1]}]
+    set edge $left
+    for {set other [expr {$index - 1}]} {$other >= 0 && $edge > $left - $reach} {incr other -1} {
+      set low [expr {max([lindex $cells $other 1], $left - $reach)}]
+      set room [expr {$room + max(0, $edge - $low)}]
+      set edge [lindex $cells $other 0]
     }
-    if {$index < $count - 1} {
-      set room [expr {$room + [lindex $cells $index+1 0] - $right}]
+    set edge $right
+    for {set other [expr {$index + 1}]} {$other < $count && $edge < $right + $reach} {incr other} {
+      set high [expr {min([lindex $cells $other 0], $right + $reach)}]
+      set room [expr {$room + max(0, $high - $edge)}]
+      set edge [lindex $cells $other 1]
     }
-    if {$room < $right - $left && ![$inst isDoNotTouch]} {
+    set master [[$inst getMaster] getName]
+    set needed [expr {[dict exists $growth $master] ? [dict get $growth $master] : $right - $left}]
+    if {$room < $needed && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -107,10 +167,7 @@ dict for {y cells} $rows {
 }
 puts "ECO $mode: [llength $held] cells without room to grow are held as they are"
 
-# No electrical repair in the ECO. The timer counts the antenna diodes as loads, which sign-off leaves
-# aside: on the eleventh pass's routed wires it reads 16 loads on u_binproc.u_se.u_port.rdata_50__reg/Q
-# and 0.38 pF on u_engine.u_aux.aux_rdata_51__reg/Q, where sign-off counts 6 and finds no pin over
-# its limits. Setup repair only sizes and swaps pins, since a new buffer needs a site and a route.
+# Setup repair only sizes and swaps pins, since a new buffer needs a site and a route.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -max_utilization 75
 repair_timing -hold -hold_margin 0.01 -max_buffer_percent 1 -max_utilization 75
@@ -119,16 +176,38 @@ foreach inst $held {
 }
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized,
-# so that no routed net moves only to make room. A resized cell that the legalizer still moves more
-# than 5 um goes back to its old master and site.
-proc legalize_changed_cells {original} {
+# except their neighbours in the row within 5 um, which may make room. So no routed net moves more
+# than that only to make room. A cell that the legalizer still moves more than 5 um goes back to its
+# old master and site and is locked there, and the others are legalized again, up to four times.
+proc legalize_changed_cells {original reach pinned} {
   set block [ord::get_db_block]
+  set windows [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set new [expr {![dict exists $original $name]}]
+    if {!$new && [lindex [dict get $original $name] 0] eq [$inst getMaster]} continue
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend windows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} continue
     lassign [dict get $original $name] master x y
-    if {$master eq [$inst getMaster] && [list $x $y] eq [$inst getLocation]} {
+    if {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation]} continue
+    set box [$inst getBBox]
+    set beside 0
+    if {[dict exists $windows [$box yMin]]} {
+      foreach window [dict get $windows [$box yMin]] {
+        lassign $window low high
+        if {[$box xMax] > $low && [$box xMin] < $high} {
+          set beside 1
+          break
+        }
+      }
+    }
+    if {!$beside || $inst in $pinned} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -138,30 +217,39 @@ proc legalize_changed_cells {original} {
     $inst setPlacementStatus PLACED
   }
   set far {}
-  set limit [expr {5 * [$block getDbUnitsPerMicron]}]
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $original $name]} continue
     lassign [dict get $original $name] master x y
     lassign [$inst getLocation] new_x new_y
-    if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > 0} {
+      incr moved
+    }
+    if {$distance > $reach} {
       lappend far $inst
     }
   }
+  puts "ECO: [llength $locked] cells locked, $moved cells moved, [llength $far] of them more than 5 um"
   return $far
 }
-set far [legalize_changed_cells $original]
-puts "ECO $mode: [llength $far] resized cells moved more than 5 um: [lmap inst $far { $inst getName }]"
-if {[llength $far]} {
+set pinned {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set far [legalize_changed_cells $original $reach $pinned]
+  if {![llength $far]} break
+  puts "ECO $mode: cells moved more than 5 um in legalization $pass, back to their sites: [lmap inst $far { $inst getName }]"
   foreach inst $far {
     lassign [dict get $original [$inst getName]] master x y
-    $inst swapMaster $master
+    if {$master ne [$inst getMaster]} {
+      $inst swapMaster $master
+    }
     $inst setLocation $x $y
+    lappend pinned $inst
   }
-  set far [legalize_changed_cells $original]
-  if {[llength $far]} {
-    error "ECO $mode: [llength $far] cells still more than 5 um from their sites after going back"
-  }
+}
+if {[llength $far]} {
+  error "ECO $mode: [llength $far] cells still more than 5 um from their sites after four legalizations"
 }
 check_placement -verbose
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
