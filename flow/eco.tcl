@@ -64,7 +64,7 @@ set before [net_signatures]
 remove_fillers
 set original [dict create]
 foreach inst [$block getInsts] {
-  dict set original [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  dict set original [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 
@@ -240,10 +240,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {![llength $far]} break
   puts "ECO $mode: cells moved more than 5 um in legalization $pass, back to their sites: [lmap inst $far { $inst getName }]"
   foreach inst $far {
-    lassign [dict get $original [$inst getName]] master x y
+    lassign [dict get $original [$inst getName]] master x y orient
     if {$master ne [$inst getMaster]} {
       $inst swapMaster $master
     }
+    $inst setOrient $orient
     $inst setLocation $x $y
     lappend pinned $inst
   }
@@ -252,6 +253,25 @@ if {[llength $far]} {
   error "ECO $mode: [llength $far] cells still more than 5 um from their sites after four legalizations"
 }
 check_placement -verbose
+
+# Every cell must face its row, or its supply pins miss the rails. A cell put back by hand keeps the
+# orientation of the row that the legalizer had moved it to unless it gets its own again.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [expr {[$row getOrient] in {MX R180}}]
+}
+set turned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orients $y]} continue
+  if {[dict get $row_orients $y] != ([$inst getOrient] in {MX R180})} {
+    lappend turned [$inst getName]
+  }
+}
+if {[llength $turned]} {
+  error "ECO $mode: [llength $turned] cells do not face their rows: [lrange $turned 0 9]"
+}
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
