@@ -6,7 +6,8 @@ worked from the requirements and the plan alone. A second reading of the plan
 against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
 found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
-sixth L23 to L26, the seventh L27, the eighth L28 and the ninth L29 to L32. Each row gives the
+sixth L23 to L26, the seventh L27, the eighth L28, the ninth L29 to L32,
+the tenth L33 and L34 and the eleventh L35 to L39. Each row gives the
 failing case, its severity, what we changed (or why nothing), and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -589,7 +590,42 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        on wire load models for the nets that they changed. Wire length
        grew by 2.3%.
      - high
-     - None yet: where the changed nets run, and why they are slower, was
-       not read. Until then the routed wires before the ECO hold the best
-       figures.
-     - Record *Eleventh pass at sign-off*; open.
+     - Three causes were read. The ECO timed against the kit's cell
+       library (0.1.4), whose input capacitance ranges make paths about
+       2.5% slower than the flow platform's copy that sign-off reads, so it
+       repaired 19 setup and 88 hold endpoints where sign-off's views had 2
+       and none. Its legalizer put grown cells up to 95.8 um from their
+       nets. Its electrical repair worked on fanout that the timer counts
+       with the antenna diodes and sign-off without. The ECO now reads
+       sign-off's cell library, sizes a cell only where its row has room
+       within 5 um (whose cells may shift), puts back any cell moved more
+       than 5 um, sizes a driver over its capacitance limit on the
+       extracted loads instead of running ``repair_design``, and measures
+       port registers as sign-off does (6fa4761, a8ca69c).
+     - Record *ECO in sign-off's views*: the ``func`` round sized 5 cells
+       and rerouted 28 nets, and sign-off passed with setup at +0.021 ns.
+   * - L38
+     - The antenna stage's new routes took two nets of the third read port
+       over their drivers' capacitance limit: ``u_engine.u_aux.aux_rdata_51__reg/Q``
+       at 379.9 fF and ``aux_rdata_56__reg/Q`` at 302.1 fF against 300 fF,
+       in every mode (their wires went from 193 and 147 entries to 445 and
+       439 with one diode each). ``repair_design`` in the ECO, which
+       estimates the wires again, reported both repaired and changed
+       nothing.
+     - medium
+     - The ECO sizes a driver over its capacitance limit on the extracted
+       loads to the smallest size of its cell that carries them
+       (``sdfrbpq_2``, 0.6 pF), before it holds the cells without room
+       (a8ca69c).
+     - Record *ECO in sign-off's views*: no pin over a slew or capacitance
+       limit at sign-off.
+   * - L39
+     - A cell that the ECO put back at its site after the legalizer had
+       moved it to another row (``rebuffer37876``) kept that row's
+       orientation, so its supply pins missed the rails: sign-off's grid
+       check failed on both supplies (PSM-0069).
+     - high
+     - The ECO restores the orientation with the site, and a round stops if
+       any cell does not face its row (a9514ea). That check finds the cell in
+       the database of a8ca69c and none before the ECO.
+     - Record *ECO in sign-off's views*: the grid check passes.

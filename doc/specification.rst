@@ -628,7 +628,10 @@ flops, 2,093 ties, 10,474 repair buffers, 2,926 clock tree cells, 632 spare
 cells, 38 lock-up latches and 532 diodes. The eleventh pass (017ff1e from
 placement on the tenth pass's grid database) has 65,040: 40,711 gates, 8,006
 flops, 2,091 ties, 10,203 repair buffers, 2,946 clock tree cells, 592 spare
-cells, 38 lock-up latches and 453 diodes.
+cells, 38 lock-up latches and 453 diodes. Signed off after its antenna stage
+and ECO (scripts of a9514ea) it has 65,127 cells: the same gates, flops, ties,
+repair buffers, clock tree cells, spares and latches (the ECO only resizes),
+and 540 diodes.
 
 Gates by unit at the global route, where a gate without a unit in its name
 counts with the unit of most of its neighbours: bin processor 20,989,

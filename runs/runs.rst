@@ -761,3 +761,43 @@ before the clock tree, with no timing read.
      - 0 after the antenna stage and after the ``func`` and ``shift`` rounds
      - 65,040 (before the ECO)
      - ``018_eleventh_pass_at_signoff.rst``
+   * - eleventh pass, ECO of 6fa4761 at sign-off (``build_s13``)
+     - 017ff1e to the antenna stage, 6fa4761 from the ECO on
+     - ``make signoff`` from the ECO's first extraction: SIGNOFF FAIL (2 pins over their capacitance limit; slack only on its old pending row)
+     - +0.049
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,698
+     - ``019_eco_in_signoff_views.rst``
+   * - eleventh pass, ECO of a8ca69c (``build_s13``)
+     - 017ff1e to the antenna stage, a8ca69c from the ECO on
+     - ``make handoff``; the sign-off run with ``--record`` stopped once its grid check failed (one cell put back in the wrong orientation)
+     - +0.085 (the ``func`` round's estimate)
+     - not read
+     - +0.023 (extracted, fast, before the round)
+     - 0
+     - 0 router violations in every round
+     - 65,127
+     - ``019_eco_in_signoff_views.rst``
+   * - eleventh pass, ECO of a9514ea at sign-off (``build_s13``)
+     - 017ff1e to the antenna stage, a9514ea from the ECO on
+     - ``make handoff`` and ``signoff run --record``: SIGNOFF PASS, own checks 7 of 7
+     - +0.021
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,694
+     - ``019_eco_in_signoff_views.rst``
+   * - release run (``build_s13``)
+     - fad064d
+     - ``signoff run --release``: SIGNOFF PASS, record within 2% on 16 figures
+     - +0.021
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,694
+     - ``019_eco_in_signoff_views.rst``

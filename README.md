@@ -8,38 +8,31 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![Eleventh pass at its global route: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
+![The signed-off layout: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
-The picture is the latest pass's placed database, the eleventh pass's at its
-global route (`flow/render_layout.py` on a DEF of its `global_route.odb`,
-scripts of 017ff1e): macros outlined and named, standard cells coloured by
-unit (cells without a unit in their name take the unit of most of their
-neighbours), no routing, decap or fill. The congestion map in
-`runs/congestion.png` is the same pass's first global route (written by the
-global route stage with `flow/congestion_map.py`); its signal layers are
-Metal2 to Metal5, so its percentages do not compare with the maps of
-earlier passes, which counted Metal1 too.
+The picture is the signed-off layout, drawn by `flow/render_layout.py` from
+the final DEF of the signed-off run (scripts of a9514ea): macros outlined and
+named, standard cells coloured by unit (cells without a unit in their name
+take the unit of most of their neighbours), no routing, decap or fill. The
+congestion map in `runs/congestion.png` is the eleventh pass's first global
+route (written by the global route stage with `flow/congestion_map.py`); its
+signal layers are Metal2 to Metal5, so its percentages do not compare with
+the maps of earlier passes, which counted Metal1 too.
 
-The design is **not signed off**. Two full `signoff` runs read the eleventh
-pass (record *Eleventh pass at sign-off*). On its routed wires, taken
-through fill, GDS and the hand-off views without the antenna stage and the
-ECO (scripts of 4753474 after the route), routing, DRC, LVS, crossings,
-rtl, equivalence, the gate-level bench, power, IR drop and mutants pass;
-setup misses by 0.106 ns at the slow corner in `func` and `mbist` (2
-endpoints; the ninth pass missed by 0.754 ns), 64 nets are over the
-antenna ratio and one writer output register's clock comes 0.516 ns after
-the mean of the port registers (limit 0.5). Through the whole chain, with
-the antenna stage and the ECO's three rounds (scripts of 9a0faa9 for the
-last two), the antenna nets and the port skew are closed (0 nets, 0.337
-ns, L35 and L36), routing, DRC, LVS and the own checks (7 of 7) pass, but
-setup falls to -3.049 ns (108 endpoints) through butterfly 0 and two pins
-break the slew limit: the ECO, which repairs on estimates for the nets
-that it changes, makes the block slower (L37, open). What made the
-eleventh pass come so much nearer than the tenth (-0.651 ns at its global
-route, 404 router violations after iteration 10) is that a cell whose
-neighbours lie in two bands now joins the spine (L33): setup -0.272 ns at
-the global route, and the router at zero after iteration 13 in 3,833 s.
-The hand-off views in `views/` are still the second pass's.
+The block is **signed off** by `signoff` on the eleventh pass: `signoff run
+signoff/xtc.toml --record` on its routed wires through the antenna stage, the
+ECO and fill (scripts of a9514ea from the ECO on, 017ff1e before it) ended in
+SIGNOFF PASS with 30 checks passed and none open, and our own checks passed
+(record *ECO in sign-off's views*). Setup is met by +0.021 ns at the slow
+corner in `func` and `mbist` and hold by +0.030 ns at the fast corner. That
+margin does not include the metal fill, which sign-off does not extract; an
+estimate on the second pass's worst paths put the fill's load at 0.03 to 0.17
+ns, so setup with fill is not known to be met (see What is open). The ECO
+that closed it times against sign-off's own cell library, grows only cells
+with room in their rows and sizes the two read-port registers that the
+antenna routes had overloaded (L37 to L39). That sign-off run started from
+the eleventh pass's databases up to the antenna stage; `make signoff` from a
+clean checkout has not been run on these scripts.
 
 ## Targets and results
 
@@ -73,35 +66,39 @@ and `signoff run signoff/xtc.toml -j 5`; "eleventh pass after the ECO" is
 the same route through the antenna stage (017ff1e), the ECO (7e90e01 for
 its `func` round, 9a0faa9 for the others), the finishing stage and the
 views (`NUM_THREADS=8` to 14) and `signoff run signoff/xtc.toml -j 14`.
+"Signed-off run" is the same route through the antenna stage (017ff1e), then
+the scripts of a9514ea from the ECO through the hand-off views
+(`NUM_THREADS=8`) and `signoff run signoff/xtc.toml -j 12 --record` with the
+views of 31ac2a1.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 5863516 |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 5863516 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, ninth pass at sign-off (and in CI) | 4427850 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, signed-off run (and in CI) | a9514ea |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 65,040 at the eleventh pass's global route (58.67% utilization); tenth pass 65,412 | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
+| Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, signed-off run; `make global_route`, eleventh pass | a9514ea, 017ff1e |
 | Global routing overflow | 0 | 0 at the end of the stage on the eleventh and tenth pass | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
-| Detailed routing violations | 0 | 0 after iteration 13 on the eleventh pass (36,895 after the first; 3,833 s at 8 threads); ninth pass 0 after 28 iterations (4 h 58 min at 12) | `make route`, eleventh and ninth pass | 017ff1e, 66c1cbc |
-| Antenna nets after detailed routing | 0 | 64 on the eleventh pass's routed wires, 0 after its antenna stage (one round); ninth pass 50 and 0 | `check_antennas` in the antenna stage, eleventh and ninth pass | 017ff1e, 4427850 |
+| Detailed routing violations | 0 | 0 after the ECO; 0 after iteration 13 on the eleventh pass (36,895 after the first; 3,833 s at 8 threads) | sign-off `routing`, signed-off run; `make route`, eleventh pass | a9514ea, 017ff1e |
+| Antenna nets after detailed routing | 0 | 0 after the ECO; 64 on the eleventh pass's routed wires, 0 after its antenna stage (one round) | sign-off `antenna`, signed-off run; `check_antennas` in the antenna stage | a9514ea, 017ff1e |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
 | Setup and hold after the global route's repair, func | met | -0.272 ns (TNS -1.20), +0.045 ns on the eleventh pass; tenth pass -0.651 ns (TNS -6.17), +0.023 ns | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
 | Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF FAIL after the ECO: electrical failed (2 slew pins), antenna and clocks passed but their old pending rows failed; slack, rebuilt, record open. Before the ECO: clocks failed (port skew), antenna, slack, rebuilt, record open | `signoff run signoff/xtc.toml`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
-| Setup, slow corner, func / mbist / shift | met | -0.106 (2 endpoints, 0.131 ns in all) / -0.106 / +16.021 ns before the ECO; -3.049 (108 endpoints, TNS -154.1) / -3.049 / +15.993 ns after it | sign-off `slack`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
-| Hold, func / mbist / shift, slow, typical, fast | met | before the ECO +0.111, +0.068, +0.035 / +0.186, +0.092, +0.038 / +0.111, +0.068, +0.035 ns; after it +0.178, +0.111, +0.057 / +0.208, +0.114, +0.057 / +0.178, +0.111, +0.058 ns | sign-off `slack`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.3 ps; 0.337 ns on `clk` at the slow corner after the ECO (0.516 ns before it, one writer output register), 0.579 ns in shift | sign-off `clocks`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
-| Slew and capacitance, slow corner | none over | none before the ECO; 2 slew pins in every mode after it (`_50989_/A` 2.665 ns against 2.507) | sign-off `electrical`, eleventh pass at sign-off and after the ECO | 4753474, 9a0faa9 |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.226%, VSS 0.786% (81.9 mW) after the ECO; 1.166% and 0.759% before it | sign-off `ir`, `power`, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
-| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,762 instances, 65,751 nets, 344 ports) after the ECO; 0, 64, 0, clean before the antenna stage | sign-off, eleventh pass after the ECO and at sign-off | 9a0faa9, 4753474 |
-| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24, 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, eleventh pass at sign-off | 4753474 |
-| Own checks | pass | 7 of 7 after the ECO (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares, decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um) | `make own-checks`, eleventh pass after the ECO | 9a0faa9 with the decap check of 6aa2c1e |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, largest difference 14.9 ps (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, eleventh pass after the ECO | 9a0faa9 |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, eleventh pass after the ECO | 9a0faa9 |
+| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF PASS, 30 passed, none open (lock, frozen, levels and record not applicable; record wrote `runs/signoff.csv`) | `signoff run signoff/xtc.toml --record`, signed-off run | a9514ea |
+| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns (before fill, see What is open); typical +1.970, fast +2.359 ns | sign-off `slack`, signed-off run | a9514ea |
+| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.030 / +0.186, +0.092, +0.030 / +0.111, +0.068, +0.030 ns | sign-off `slack`, signed-off run | a9514ea |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.1 ps; 0.378 ns on `clk` at the slow corner (one writer output register, moved one level up its tree by the ECO), 0.588 ns in shift | sign-off `clocks`, signed-off run | a9514ea |
+| Slew and capacitance, every corner | none over | none (worst capacitance 56.4 fF on a bank's `A_DOUT` against 64 fF) | sign-off `electrical`, signed-off run | a9514ea |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.202% (14.4 mV), VSS 0.779% (9.3 mV) at 81.6 mW | sign-off `ir`, `power`, signed-off run | a9514ea |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,723 instances, 65,563 nets, 344 ports) | sign-off, signed-off run | a9514ea |
+| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24 (12 runs on the synthesized and the final netlist, MBIST among them), 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, signed-off run | a9514ea |
+| Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares (worst flop 147.1 um from a group), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, signed-off run | a9514ea |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, setup and hold within 0.01 ps, outputs 4.7 to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, signed-off run | a9514ea |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, signed-off run | a9514ea |
 | MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the second pass's netlist | `tb/run_mbist_faults.sh` | afd000c |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
@@ -149,24 +146,36 @@ signal wires run on Metal2 to Metal5 with Metal1 for the pins (L34), the
 ECO's antennas are repaired in a session of their own after its last round
 (L35), its router runs with Metal4 obstructions over the macros, and it
 moves late port registers up their clock trees (L36). The decap check no
-longer counts the sites under the keep-outs as free row area.
+longer counts the sites under the keep-outs as free row area. The ECO now
+times against sign-off's cell library, grows a cell only where its row has
+room within 5 um, puts back any cell moved further (with its orientation),
+sizes drivers over their capacitance limit on the extracted loads and has no
+other electrical repair (L37 to L39), and the eleventh pass signed off with
+it. `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` or above:
+Open, with their figures:
 
-- The ECO makes setup worse (L37): through the eleventh pass's antenna
-  stage and the ECO's three rounds, sign-off's setup went from -0.106 to
-  -3.049 ns (108 endpoints, TNS -154.1) through butterfly 0, and two pins
-  broke the slew limit. The ECO's own extraction read -1.281 ns after its
-  `func` and `shift` rounds, whose repairs had estimated +0.021 ns on wire
-  load models for the nets that they changed. Where those nets now run was
-  not read. The antenna sessions and the port-register move did close
-  their items (0 antenna nets, port skew 0.337 ns).
+- Metal fill in timing: sign-off extracts before fill, and the signed-off
+  setup margin is +0.021 ns. The fill script keeps 2 um (Metal1, 4, 5) and
+  0.8 um (Metal2, 3) from signal wires; on the second pass's worst paths the
+  fill was estimated at 0.03 ns beside the wires and 0.17 ns with the fill
+  above and below counted as whole grounded planes, which overstates it
+  (integration notes, section on fill and timing). No extraction with the
+  fill in has been run, so setup with fill is not known to be met.
+- `make signoff` from a clean checkout has not been run on the scripts of
+  the signed-off run. That run started from the eleventh pass's databases up
+  to the antenna stage (scripts of 017ff1e, which those stages still have),
+  and the ECO and everything after it ran from the committed scripts.
+- The ECO's margin: its `mbist` round's pin swap and rerouted nets took
+  setup from +0.028 to +0.021 ns where its estimate read +0.053 ns, so
+  the rounds' estimates run ahead of the extracted figures by a few tens of
+  picoseconds.
 - The router's tail (L32): on the eleventh pass the violations still
   gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
   east of its keep-out), but the route reached zero after iteration 13 in
   3,833 s.
 - Registers against the RTL: with equal registers kept apart, the `rtl`
-  check passes on the eleventh pass's routed wires, with 432 of 27,955
+  check passes on the signed-off run, with 432 of 27,955
   compare points resting on random cycles. Twenty-two RTL registers
   still have no flop, all of them bits that synthesis sets as constants;
   sixteen are under `[[retimed]]`, and the other six (`aux_req[89]`,
@@ -185,11 +194,9 @@ Open, each with its figure in `signoff/pending` or above:
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
-- Metal fill: the fill script now keeps 2 um (Metal1, 4, 5) and 0.8 um
-  (Metal2, 3) from signal wires; on the second pass's worst paths the fill is
-  estimated to cost 0.17 ns, mostly from Metal4 fill over Metal3 wires
-  (integration notes, section on fill and timing).
-- Mutant survivors: eight (0, 6, 11, 95, 100, 102, 108 and 110), each with its reason in `tb/README.md`. Mutant 108 is equivalent to the design.
+- Mutant survivors: seven in the signed-off run (0, 6, 11, 95, 100, 102 and
+  110), each with its reason in `tb/README.md`; sign-off proved 108
+  equivalent to the design.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
@@ -197,17 +204,31 @@ ours either; sign-off's `clocks` check reads clock-pin slew.
 
 ## Release
 
-No release has been made: the block is not signed off, and
-`signoff run signoff/xtc.toml --release` has not been run. The views that a
-release would carry are built by `make handoff` into `build/flow/handoff/`:
-the filled GDS, the LEF abstract (read back by `flow/check_abstract.tcl`),
-`func` Liberty models at the slow, typical and fast corners (each written in a
-session with that corner alone), the netlist without fill and decap, the LVS
-netlist with supplies, SPEF at each corner and the SDC of every mode with its
-shared files. The abstract and the models of the second pass are committed in
-`views/` and compared by sign-off's `rebuilt` check. The integration notes
-(`doc/integration.rst`) give the pins, supplies, IR budget, clocks at the
-ports, resets, the register ring, MBIST, scan and the open items.
+Release 1.0 is commit fad064d: the scripts of the signed-off run, the views
+that it built and the figures that it recorded. `signoff run
+signoff/xtc.toml --release` on it ended in SIGNOFF PASS with 31 checks passed
+(lock, frozen and levels not applicable), its record check within 2% of
+`runs/signoff.csv` on all 16 figures. Its DRC note says that the kit's extra
+rules were not run, as for every release of over 10,000 cells. Later commits
+change documents only.
+
+`make handoff` builds the release's views into `build/flow/handoff/`, and
+`make signoff` builds them and runs every check:
+
+| View | Files | Corners and modes |
+|---|---|---|
+| Filled GDS | `xtc.gds` | |
+| LEF abstract (read back by `flow/check_abstract.tcl`) | `xtc.lef`, also in `views/` | |
+| Liberty timing models, each written in a session with its corner alone | `xtc_slow.lib`, `xtc_typ.lib`, `xtc_fast.lib`, also in `views/` | `func`; slow, typical, fast |
+| Netlist without fill and decap; LVS netlist with supplies | `xtc.v`, `xtc_lvs.v` | |
+| Parasitics | `xtc_slow.spef`, `xtc_typ.spef`, `xtc_fast.spef` | slow, typical, fast |
+| Constraints with their shared files | `constraints/` | `func`, `mbist`, `shift` |
+| Pin table and port clocks of the integration notes | `pins.rst`, `port_clocks.rst` | every mode and corner |
+
+Sign-off's `rebuilt` check compares the committed views with the ones just
+built. The integration notes (`doc/integration.rst`) give the pins, supplies,
+IR budget, clocks at the ports, resets, the register ring, MBIST, scan, the
+timing models and the open items.
 
 ## Using it
 
@@ -233,8 +254,10 @@ The test command of this repository is `make test`.
 
 Tools: `signoff` (the project's sign-off command, installed on the machine),
 Yosys with `read_slang`, SBY with ABC, OpenROAD, Verilator, Icarus Verilog, KLayout with its
-Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
-`.ci/run` installs the Debian packages among them.
+Python module, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and
+OpenROAD-flow-scripts in `$FLOW_HOME`, whose IHP SG13G2 platform holds the
+extraction rules of the finishing stage and the copy of the cell library that
+sign-off and the ECO read. `.ci/run` installs the Debian packages among them.
 
 ## Layout of the repository
 
