@@ -79,8 +79,8 @@ if {$mode ne "shift"} {
 # that carries the load, before any cell is held. repair_design estimates the wires again: on the
 # eleventh pass it reported the two registers of the third read port that the antenna stage's new
 # routes had taken over 0.3 pF as repaired, and changed nothing. The ECO has no other electrical
-# repair. The timer counts antenna diodes among a net's fanout, which sign-off leaves out, and 40
-# nets are over the limit of 8 only through their diodes.
+# repair. The timer counts antenna diodes among a net's fanout and sign-off does not, so the timer
+# reads 40 fanout misses on the eleventh pass that sign-off does not have.
 proc capacitance_violators {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators

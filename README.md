@@ -210,7 +210,7 @@ signoff/xtc.toml --release` on it ended in SIGNOFF PASS with 31 checks passed
 (lock, frozen and levels not applicable), its record check within 2% of
 `runs/signoff.csv` on all 16 figures. Its DRC note says that the kit's extra
 rules were not run, as for every release of over 10,000 cells. Later commits
-change documents only.
+change documents and one comment of `flow/eco.tcl`.
 
 `make handoff` builds the release's views into `build/flow/handoff/`, and
 `make signoff` builds them and runs every check:
