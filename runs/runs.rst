@@ -761,6 +761,36 @@ before the clock tree, with no timing read.
      - 0 after the antenna stage and after the ``func`` and ``shift`` rounds
      - 65,040 (before the ECO)
      - ``018_eleventh_pass_at_signoff.rst``
+   * - ECO ``func`` round trial, first draft of 6fa4761 (scratch build on the eleventh pass's post-antenna wires)
+     - 017ff1e to the antenna stage, the ECO as first drafted (``repair_design`` kept)
+     - stopped in ``repair_design`` (RSZ-3006, a net with a diode among its loads)
+     - -0.033 (extracted, sign-off's cell views, before the round)
+     - -0.047
+     - +0.023 (extracted, fast)
+     - 0
+     - not reached
+     - 65,127 (before the ECO, after the antenna stage)
+     - ``019_eco_in_signoff_views.rst``
+   * - ECO ``func`` round trials with the capacitance sizing, cells held by the gaps next to them (two trials, scratch builds)
+     - 017ff1e to the antenna stage, 6fa4761 with the capacitance sizing, then with the next-size room rule
+     - ``func`` round routed to zero; extracted and timed in sign-off's cell views
+     - -0.0025 and -0.005 (extracted after the round; +0.025 on the round's estimates)
+     - -0.003 and -0.005
+     - +0.030 (extracted, fast)
+     - 0
+     - 0 router violations, no pin over a capacitance limit
+     - 65,127
+     - ``019_eco_in_signoff_views.rst``
+   * - ECO ``func`` round trial with row neighbours free within 5 um (scratch build)
+     - 017ff1e to the antenna stage, the rules of a8ca69c
+     - ``func`` round routed to zero; extracted and timed in sign-off's cell views
+     - +0.0275 (extracted after the round; +0.085 on the round's estimates)
+     - 0
+     - +0.030 (extracted, fast)
+     - 0
+     - 0 router violations, no pin over a capacitance limit, port skew 0.378 ns
+     - 65,127
+     - ``019_eco_in_signoff_views.rst``
    * - eleventh pass, ECO of 6fa4761 at sign-off (``build_s13``)
      - 017ff1e to the antenna stage, 6fa4761 from the ECO on
      - ``make signoff`` from the ECO's first extraction: SIGNOFF FAIL (2 pins over their capacitance limit; slack only on its old pending row)
