@@ -117,3 +117,16 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-model-arcs || failed="$$failed model-arcs"; \
 	$(MAKE) --no-print-directory handoff-check-faults || failed="$$failed handoff-check-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# Timing with the density fill in the extraction, since sign-off extracts before fill. Each mode and
+# extraction is timed in a session of its own, six side by side on one thread each.
+.PHONY: fill-timing
+fill-timing: $(BUILD)/final.odb $(BUILD)/final.gds
+	rm -rf $(BUILD)/fill_timing
+	python3 flow/fill_shapes.py
+	$(call run_stage,fill_extract)
+	@pids=""; for parasitics in final final_filled; do for mode in func mbist shift; do \
+	  MODE=$$mode PARASITICS=$$parasitics NUM_THREADS=1 $(OPENROAD) flow/fill_timing.tcl \
+	    > $(BUILD)/fill_timing.$$parasitics.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+	python3 flow/fill_timing_table.py | tee $(BUILD)/fill_timing.rpt; test $${PIPESTATUS[0]} -eq 0
