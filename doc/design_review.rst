@@ -255,9 +255,11 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        extracts before fill.
      - medium
      - Fill keeps 2 um from signal edges on Metal1, Metal4 and Metal5 and
-       0.8 um on Metal2 and Metal3. An estimate on the second pass's worst
-       paths gives 0.17 ns for the fill (integration notes).
-     - The kit's density deck; the estimate in the integration notes.
+       0.8 um on Metal2 and Metal3. ``make fill-timing`` extracts the
+       signed-off layout with its fill drawn as ground wires: setup in
+       ``func`` and ``mbist`` goes from +0.021 to +0.009 ns, and hold stays
+       positive in every mode.
+     - The kit's density deck; record *Metal fill in timing*.
    * - L12
      - TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um over
        a parallel run of 50 um) was not measured.

@@ -831,3 +831,13 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 0 antenna nets
      - 65,127, 1,116,694
      - ``019_eco_in_signoff_views.rst``
+   * - fill in timing (``build_s13``)
+     - 5ec6c10
+     - ``make fill-timing``: the signed-off database extracted with its fill as ground wires
+     - +0.009
+     - 0
+     - +0.029
+     - 0
+     - not run (the release run's GDS)
+     - 65,127, 1,116,694
+     - ``020_fill_in_timing.rst``

@@ -24,10 +24,10 @@ signoff/xtc.toml --record` on its routed wires through the antenna stage, the
 ECO and fill (scripts of a9514ea from the ECO on, 017ff1e before it) ended in
 SIGNOFF PASS with 30 checks passed and none open, and our own checks passed
 (record *ECO in sign-off's views*). Setup is met by +0.021 ns at the slow
-corner in `func` and `mbist` and hold by +0.030 ns at the fast corner. That
-margin does not include the metal fill, which sign-off does not extract; an
-estimate on the second pass's worst paths put the fill's load at 0.03 to 0.17
-ns, so setup with fill is not known to be met (see What is open). The ECO
+corner in `func` and `mbist` and hold by +0.030 ns at the fast corner. Sign-off
+extracts before the metal fill. With the fill drawn into the database as
+grounded metal and extracted, setup is +0.009 ns and fast hold +0.029 ns
+(`make fill-timing` on 5ec6c10, record *Metal fill in timing*). The ECO
 that closed it times against sign-off's own cell library, grows only cells
 with room in their rows and sizes the two read-port registers that the
 antenna routes had overloaded (L37 to L39). That sign-off run started from
@@ -89,7 +89,7 @@ views of 31ac2a1.
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
 | Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
 | Full sign-off run, every group | SIGNOFF PASS | SIGNOFF PASS, 30 passed, none open (lock, frozen, levels and record not applicable; record wrote `runs/signoff.csv`) | `signoff run signoff/xtc.toml --record`, signed-off run | a9514ea |
-| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns (before fill, see What is open); typical +1.970, fast +2.359 ns | sign-off `slack`, signed-off run | a9514ea |
+| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns before fill; +0.009 / +0.009 / +15.778 ns with the fill extracted as grounded metal (`make fill-timing`, 5ec6c10); typical +1.970, fast +2.359 ns | sign-off `slack`, signed-off run | a9514ea |
 | Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.030 / +0.186, +0.092, +0.030 / +0.111, +0.068, +0.030 ns | sign-off `slack`, signed-off run | a9514ea |
 | Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.1 ps; 0.378 ns on `clk` at the slow corner (one writer output register, moved one level up its tree by the ECO), 0.588 ns in shift | sign-off `clocks`, signed-off run | a9514ea |
 | Slew and capacitance, every corner | none over | none (worst capacitance 56.4 fF on a bank's `A_DOUT` against 64 fF) | sign-off `electrical`, signed-off run | a9514ea |
@@ -99,7 +99,7 @@ views of 31ac2a1.
 | Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares (worst flop 147.1 um from a group), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, signed-off run | a9514ea |
 | Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, setup and hold within 0.01 ps, outputs 4.7 to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, signed-off run | a9514ea |
 | LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, signed-off run | a9514ea |
-| MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the second pass's netlist | `tb/run_mbist_faults.sh` | afd000c |
+| MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the signed-off run's final netlist | `tb/run_mbist_faults.sh` on the signed-off run's `final.v` | 5ec6c10 |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
 the repository.
@@ -155,13 +155,12 @@ it. `signoff/pending` is empty.
 
 Open, with their figures:
 
-- Metal fill in timing: sign-off extracts before fill, and the signed-off
-  setup margin is +0.021 ns. The fill script keeps 2 um (Metal1, 4, 5) and
-  0.8 um (Metal2, 3) from signal wires; on the second pass's worst paths the
-  fill was estimated at 0.03 ns beside the wires and 0.17 ns with the fill
-  above and below counted as whole grounded planes, which overstates it
-  (integration notes, section on fill and timing). No extraction with the
-  fill in has been run, so setup with fill is not known to be met.
+- Metal fill in timing: sign-off and the Liberty models exclude the fill.
+  Extracted with the fill as grounded metal, which overstates its load,
+  setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
+  rises from +0.023 to +0.029 ns in our session (`make fill-timing` on the
+  signed-off database, 5ec6c10, record *Metal fill in timing*). The models'
+  port arcs were not timed with the fill.
 - `make signoff` from a clean checkout has not been run on the scripts of
   the signed-off run. That run started from the eleventh pass's databases up
   to the antenna stage (scripts of 017ff1e, which those stages still have),
