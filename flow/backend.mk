@@ -79,13 +79,15 @@ drc: $(BUILD)/final.gds
 .PHONY: handoff signoff
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-handoff: $(HANDOFF)/xtc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib) \
+handoff: $(HANDOFF)/xtc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib $(HANDOFF)/xtc_shift_$(corner).lib) \
   $(HANDOFF)/pins.rst $(HANDOFF)/port_clocks.rst
 
+# arguments: view, and the mode for a timing model other than func
 define run_handoff
 	@mkdir -p $(HANDOFF)
-	start=$$(date +%s); VIEW=$(1) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_$(1).log; status=$${PIPESTATUS[0]}; \
-	echo "handoff_$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; test $$status -eq 0
+	start=$$(date +%s); VIEW=$(1) MODE=$(or $(2),func) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_$(if $(2),$(2)_)$(1).log; \
+	status=$${PIPESTATUS[0]}; echo "handoff_$(if $(2),$(2)_)$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
+	test $$status -eq 0
 endef
 
 # The abstract is read back against the database before anything uses it.
@@ -98,6 +100,10 @@ $(HANDOFF)/xtc.lef $(HANDOFF)/xtc.v $(HANDOFF)/xtc_lvs.v $(HANDOFF)/xtc.gds &: f
 # stage writes final.spef together with final.odb.
 $(HANDOFF)/xtc_%.lib $(HANDOFF)/xtc_%.spef: flow/handoff.tcl flow/corners.tcl $(BUILD)/final.odb $(SDC)
 	$(call run_handoff,$*)
+
+# The shift models read the corner's SPEF that the func session wrote.
+$(HANDOFF)/xtc_shift_%.lib: flow/handoff.tcl flow/corners.tcl $(BUILD)/final.odb $(HANDOFF)/xtc_%.spef $(SDC)
+	$(call run_handoff,$*,shift)
 
 $(HANDOFF)/pins.rst: flow/pin_table.tcl $(BUILD)/final.odb
 	@mkdir -p $(HANDOFF)

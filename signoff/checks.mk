@@ -123,5 +123,5 @@ handoff-check-faults:
 	mkdir -p $(FAULTS_BUILD)/shift_model_arc && python3 tests/faults/shift_model_arc.py $(CHECK_VIEWS)/xtc_slow.lib \
 	  $(FAULTS_BUILD)/shift_model_arc/xtc_slow.lib
 	$(call expect_failure,shift_model_arc,CHECK_DB=$(CHECK_DB) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_MODELS=$(FAULTS_BUILD)/shift_model_arc \
-	  CHECK_CORNERS=slow CHECK_WORK=$(FAULTS_BUILD)/shift_model_arc/run CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) \
+	  CHECK_CORNERS=slow CHECK_MODES=func CHECK_WORK=$(FAULTS_BUILD)/shift_model_arc/run CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) \
 	  signoff/checks/model_arcs.tcl,FAIL model-arcs)

@@ -4,6 +4,7 @@ set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "[file
 set models [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : $views}]
 set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks/model_arcs"}]
 set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "slow typ fast"}]
+set modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func shift"}]
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
 set side [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "both"}]
 
@@ -84,9 +85,18 @@ proc inputs_unclocked {} {
   }
 }
 
+proc model_file {mode corner} {
+  global models
+  if {$mode eq "func"} {
+    return $models/xtc_$corner.lib
+  }
+  return $models/xtc_${mode}_$corner.lib
+}
+
 # block side: the routed block, flat, with its parasitics of the corner
 if {$side eq "block"} {
   set corner $::env(CORNER)
+  set mode $::env(MODE)
   source flow/corners.tcl
   read_corner_liberty $corner
   read_db $database
@@ -103,7 +113,7 @@ if {$side eq "block"} {
   # The mode file is read as before the tree, so that its port delays carry no reference pin and can
   # be removed. The tree is propagated right after.
   set ::clock_tree_built 0
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   foreach clock [all_clocks] {
     unset_input_delay -clock $clock [all_inputs]
@@ -135,7 +145,7 @@ if {$side eq "block"} {
       dict set directions $name $direction
     }
   }
-  set wrapper [open $work/model_top_$corner.v w]
+  set wrapper [open $work/model_top_${mode}_$corner.v w]
   puts $wrapper "module xtc_model_top ([join [dict keys $buses] {, }]);"
   dict for {name bits} $buses {
     set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
@@ -144,20 +154,21 @@ if {$side eq "block"} {
   puts $wrapper "  xtc u_model ([join [lmap name [dict keys $buses] { string cat .$name ($name) }] {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
-  set clocks [open $work/model_clocks_$corner.tcl w]
+  set clocks [open $work/model_clocks_${mode}_$corner.tcl w]
   foreach clock [all_clocks] {
     puts $clocks "create_clock -name [get_name $clock] -period [sta::time_sta_ui [$clock period]] \[get_ports {[get_full_name [get_property $clock sources]]}\]"
   }
   close $clocks
 
-  measure $work/block_$corner.txt
+  measure $work/block_${mode}_$corner.txt
   exit
 }
 
 # model side: the Liberty model alone in a top cell, with the clocks and inputs at its pins
 if {$side eq "model"} {
   set corner $::env(CORNER)
-  read_liberty $models/xtc_$corner.lib
+  set mode $::env(MODE)
+  read_liberty [model_file $mode $corner]
   set kinds {}
   foreach arcs [[sta::find_liberty_cell xtc] timing_arc_sets] {
     set kind [$arcs role]
@@ -174,83 +185,88 @@ if {$side eq "model"} {
       error "the model has $count arcs of a kind this check does not read: $kind"
     }
   }
-  read_verilog $work/model_top_$corner.v
+  read_verilog $work/model_top_${mode}_$corner.v
   link_design xtc_model_top
-  source $work/model_clocks_$corner.tcl
+  source $work/model_clocks_${mode}_$corner.tcl
   # An ideal clock would take the model's clock tree path back out of every clock-to-output arc.
   set_propagated_clock [all_clocks]
   set_load $output_load [all_outputs]
   inputs_unclocked
-  measure $work/model_$corner.txt
+  measure $work/model_${mode}_$corner.txt
   exit
 }
 
-# Without SIDE the script runs both sides of every corner, each in a session of its own, and compares.
+# Without SIDE the script runs both sides of every mode and corner, each in a session of its own, and compares.
 file mkdir $work
 set failures {}
 set compared 0
 set worst 0.0
 set worst_at ""
-foreach corner $corners {
-  if {![file isfile $models/xtc_$corner.lib]} {
-    lappend failures "no model $models/xtc_$corner.lib"
-    continue
-  }
-  file delete $work/block_$corner.txt $work/model_$corner.txt
-  set ::env(CORNER) $corner
-  set ::env(SIDE) block
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $threads [info script] > $work/block_$corner.log 2>@1} message]} {
-    lappend failures "the block session of $corner failed, see $work/block_$corner.log"
-    continue
-  }
-  set ::env(SIDE) model
-  if {[catch {exec sta -no_init -no_splash -exit -threads $threads [info script] > $work/model_$corner.log 2>@1} message]} {
-    lappend failures "the model session of $corner failed, see $work/model_$corner.log"
-    continue
-  }
-
-  set sides {}
-  foreach part {block model} {
-    set channel [open $work/${part}_$corner.txt r]
-    set figures {}
-    foreach line [split [string trim [read $channel]] "\n"] {
-      if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
-        lappend failures "$corner: unreadable line '$line' in $work/${part}_$corner.txt"
-        continue
-      }
-      dict set figures [lrange $line 0 3] [lindex $line 4]
-    }
-    close $channel
-    dict set sides $part $figures
-  }
-
-  set block [dict get $sides block]
-  set model [dict get $sides model]
-  set corner_worst 0.0
-  dict for {key value} $block {
-    if {![dict exists $model $key]} {
-      lappend failures "$corner: the model has no arc for [join $key] ($value ns in the block)"
+foreach mode $modes {
+  foreach corner $corners {
+    set model_file [model_file $mode $corner]
+    if {![file isfile $model_file]} {
+      lappend failures "no model $model_file"
       continue
     }
-    set difference [expr {[dict get $model $key] - $value}]
-    set allowed [expr {[lindex $key 0] eq "output" && $difference > 0 ? $output_slower : $tolerance}]
-    incr compared
-    set corner_worst [expr {max($corner_worst, abs($difference))}]
-    if {abs($difference) > $worst} {
-      set worst [expr {abs($difference)}]
-      set worst_at "$corner [join $key]"
+    set case ${mode}_$corner
+    file delete $work/block_$case.txt $work/model_$case.txt
+    set ::env(CORNER) $corner
+    set ::env(MODE) $mode
+    set ::env(SIDE) block
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $threads [info script] > $work/block_$case.log 2>@1} message]} {
+      lappend failures "the block session of $mode $corner failed, see $work/block_$case.log"
+      continue
     }
-    if {abs($difference) > $allowed} {
-      lappend failures [format "%s: %s is %.4f ns in the model and %.4f ns in the block" $corner [join $key] [dict get $model $key] $value]
+    set ::env(SIDE) model
+    if {[catch {exec sta -no_init -no_splash -exit -threads $threads [info script] > $work/model_$case.log 2>@1} message]} {
+      lappend failures "the model session of $mode $corner failed, see $work/model_$case.log"
+      continue
     }
+
+    set sides {}
+    foreach part {block model} {
+      set channel [open $work/${part}_$case.txt r]
+      set figures {}
+      foreach line [split [string trim [read $channel]] "\n"] {
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+          lappend failures "$mode $corner: unreadable line '$line' in $work/${part}_$case.txt"
+          continue
+        }
+        dict set figures [lrange $line 0 3] [lindex $line 4]
+      }
+      close $channel
+      dict set sides $part $figures
+    }
+
+    set block [dict get $sides block]
+    set model [dict get $sides model]
+    set corner_worst 0.0
+    dict for {key value} $block {
+      if {![dict exists $model $key]} {
+        lappend failures "$mode $corner: the model has no arc for [join $key] ($value ns in the block)"
+        continue
+      }
+      set difference [expr {[dict get $model $key] - $value}]
+      set allowed [expr {[lindex $key 0] eq "output" && $difference > 0 ? $output_slower : $tolerance}]
+      incr compared
+      set corner_worst [expr {max($corner_worst, abs($difference))}]
+      if {abs($difference) > $worst} {
+        set worst [expr {abs($difference)}]
+        set worst_at "$mode $corner [join $key]"
+      }
+      if {abs($difference) > $allowed} {
+        lappend failures [format "%s %s: %s is %.4f ns in the model and %.4f ns in the block" $mode $corner [join $key] [dict get $model $key] $value]
+      }
+    }
+    dict for {key value} $model {
+      if {![dict exists $block $key]} {
+        lappend failures "$mode $corner: the model has an arc for [join $key] ($value ns) that the block lacks"
+      }
+    }
+    puts [format "%s %s: %d block figures, %d model figures, largest difference %.1f ps" \
+      $mode $corner [dict size $block] [dict size $model] [expr {1000 * $corner_worst}]]
   }
-  dict for {key value} $model {
-    if {![dict exists $block $key]} {
-      lappend failures "$corner: the model has an arc for [join $key] ($value ns) that the block lacks"
-    }
-  }
-  puts [format "%s: %d block figures, %d model figures, largest difference %.1f ps" \
-    $corner [dict size $block] [dict size $model] [expr {1000 * $corner_worst}]]
 }
 
 foreach failure [lrange $failures 0 29] {
@@ -259,8 +275,8 @@ foreach failure [lrange $failures 0 29] {
 if {$compared == 0} {
   lappend failures "no arc was compared"
 }
-set summary [format "%d port arcs at %s, largest difference %.1f ps (%s)" \
-  $compared [join $corners {, }] [expr {1000 * $worst}] $worst_at]
+set summary [format "%d port arcs of %s at %s, largest difference %.1f ps (%s)" \
+  $compared [join $modes {, }] [join $corners {, }] [expr {1000 * $worst}] $worst_at]
 if {[llength $failures]} {
   puts "FAIL model-arcs: [llength $failures] faults, $summary"
   exit 1
