@@ -113,8 +113,8 @@ $(HANDOFF)/port_clocks.rst: flow/port_clocks.tcl flow/port_registers.tcl flow/co
 	$(OPENROAD) flow/port_clocks.tcl 2>&1 | tee $(BUILD)/port_clocks.log; test $${PIPESTATUS[0]} -eq 0
 
 # The whole sign-off from a clean checkout: the layout to the filled GDS and the hand-off views, the
-# sign-off command on every group, then our own checks and their planted faults. Every part runs,
-# and the target fails if any of them failed.
+# sign-off command on every group, then our own checks and their planted faults, and the timing with
+# the fill extracted. Every part runs, and the target fails if any of them failed.
 signoff: handoff
 	@failed=""; \
 	signoff run signoff/xtc.toml -j $(NUM_THREADS) --out build/signoff/full || failed="$$failed signoff"; \
@@ -122,6 +122,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory own-check-faults || failed="$$failed own-check-faults"; \
 	$(MAKE) --no-print-directory check-model-arcs || failed="$$failed model-arcs"; \
 	$(MAKE) --no-print-directory handoff-check-faults || failed="$$failed handoff-check-faults"; \
+	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Timing with the density fill in the extraction, since sign-off extracts before fill. Each mode and

@@ -219,6 +219,7 @@ change documents and one comment of `flow/eco.tcl`.
 | Filled GDS | `xtc.gds` | |
 | LEF abstract (read back by `flow/check_abstract.tcl`) | `xtc.lef`, also in `views/` | |
 | Liberty timing models, each written in a session with its corner alone | `xtc_slow.lib`, `xtc_typ.lib`, `xtc_fast.lib`, also in `views/` | `func`; slow, typical, fast |
+| Liberty timing models of scan shift, written the same way | `xtc_shift_slow.lib`, `xtc_shift_typ.lib`, `xtc_shift_fast.lib`, also in `views/` | `shift`; slow, typical, fast |
 | Netlist without fill and decap; LVS netlist with supplies | `xtc.v`, `xtc_lvs.v` | |
 | Parasitics | `xtc_slow.spef`, `xtc_typ.spef`, `xtc_fast.spef` | slow, typical, fast |
 | Constraints with their shared files | `constraints/` | `func`, `mbist`, `shift` |
@@ -238,8 +239,9 @@ timing models and the open items.
 | `python3 model/test_model.py` | checks of the reference model (add `--long`, `--adapt N`, `--tail N` for the long runs) |
 | `make` | synthesis, floorplan, scan replacement, grid, global placement, scan stitching, spares and detailed placement into `build/flow/` |
 | `make cts`, `make global_route`, `make route`, `make detail_route`, `make eco`, `make gds` | the back-end stages, each from the checkpoint before it (`make route` stops before the antenna stage; `DETAIL_ROUTE_ITERATIONS=N` bounds the router) |
-| `make handoff` | GDS, LEF abstract read back against the database, a Liberty model and SPEF for each corner, netlists, SDC, and the pin and port clock tables, in `build/flow/handoff/` |
-| `make signoff` | everything from a clean checkout to the hand-off views, then `signoff run`, the own checks, the model arc check and their planted faults |
+| `make handoff` | GDS, LEF abstract read back against the database, a `func` and a `shift` Liberty model and the SPEF for each corner, netlists, SDC, and the pin and port clock tables, in `build/flow/handoff/` |
+| `make signoff` | everything from a clean checkout to the hand-off views, then `signoff run`, the own checks, the model arc check, their planted faults and `make fill-timing` |
+| `make fill-timing` | the finished block extracted again with its GDS fill as ground wires, and the slack of every mode with and without it (`build/flow/fill_timing.rpt`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, utilization, spares, decap, TopMetal2 spacing) |
 | `make check-model-arcs` | Liberty models against the block's own timing at the ports |
