@@ -69,6 +69,7 @@ What this does not cover
 
 The fill is grounded here, and in silicon it floats, so the load is
 overstated. The Liberty models and sign-off's figures still exclude the
-fill. The measurement was run on the signed-off database of ``build_s13``;
-a rebuild from a clean checkout gives the same database only if every stage
-repeats exactly.
+fill, and the models' port arcs were not timed with it. ``make signoff`` from
+a clean checkout of 8243958, which runs ``make fill-timing`` at its end,
+rebuilt the same database and printed the same table (record *Sign-off from
+a clean checkout*).

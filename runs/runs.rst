@@ -841,3 +841,23 @@ before the clock tree, with no timing read.
      - not run (the release run's GDS)
      - 65,127, 1,116,694
      - ``020_fill_in_timing.rst``
+   * - first clean-checkout run
+     - de9b175
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS, 32 passed (lock and record among them), own checks pass
+     - +0.021
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,694
+     - ``021_signoff_from_clean_checkout.rst``
+   * - clean-checkout run
+     - 8243958
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS, 32 passed (lock and record among them), own checks, shift models and fill timing pass
+     - +0.021
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,694
+     - ``021_signoff_from_clean_checkout.rst``

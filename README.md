@@ -19,20 +19,21 @@ route (written by the global route stage with `flow/congestion_map.py`); its
 signal layers are Metal2 to Metal5, so its percentages do not compare with
 the maps of earlier passes, which counted Metal1 too.
 
-The block is **signed off** by `signoff` on the eleventh pass: `signoff run
-signoff/xtc.toml --record` on its routed wires through the antenna stage, the
-ECO and fill (scripts of a9514ea from the ECO on, 017ff1e before it) ended in
-SIGNOFF PASS with 30 checks passed and none open, and our own checks passed
-(record *ECO in sign-off's views*). Setup is met by +0.021 ns at the slow
-corner in `func` and `mbist` and hold by +0.030 ns at the fast corner. Sign-off
-extracts before the metal fill. With the fill drawn into the database as
-grounded metal and extracted, setup is +0.009 ns and fast hold +0.029 ns
-(`make fill-timing` on 5ec6c10, record *Metal fill in timing*). The ECO
-that closed it times against sign-off's own cell library, grows only cells
-with room in their rows and sizes the two read-port registers that the
-antenna routes had overloaded (L37 to L39). That sign-off run started from
-the eleventh pass's databases up to the antenna stage; `make signoff` from a
-clean checkout has not been run on these scripts.
+The block is **signed off**. `make signoff` from a clean checkout of
+8243958 (`NUM_THREADS=8`) rebuilt it from synthesis through routing, the ECO,
+fill and the hand-off views in 107 minutes, and `signoff run` on the result
+ended in SIGNOFF PASS with 32 checks passed, the lock and record checks among
+them, and none open. Our own checks, their planted faults, the model arc and
+abstract checks and the fill timing all passed in the same run (record
+*Sign-off from a clean checkout*). A first clean run on de9b175 gave the same
+verdict. Both rebuilt the layout of the earlier sign-off run byte for byte.
+Setup is met by +0.021 ns at the slow corner in `func` and `mbist` and hold by
++0.030 ns at the fast corner. Sign-off extracts before the metal fill. With the
+fill drawn into the database as grounded metal and extracted, setup is +0.009
+ns and fast hold +0.029 ns (`make fill-timing`, record *Metal fill in
+timing*). The ECO that closed timing times against sign-off's own cell
+library, grows only cells with room in their rows and sizes the two read-port
+registers that the antenna routes had overloaded (L37 to L39).
 
 ## Targets and results
 
@@ -69,37 +70,39 @@ views (`NUM_THREADS=8` to 14) and `signoff run signoff/xtc.toml -j 14`.
 "Signed-off run" is the same route through the antenna stage (017ff1e), then
 the scripts of a9514ea from the ECO through the hand-off views
 (`NUM_THREADS=8`) and `signoff run signoff/xtc.toml -j 12 --record` with the
-views of 31ac2a1.
+views of 31ac2a1. "Clean-checkout run" is `make signoff` from a fresh clone
+of 8243958 with an empty build folder (`NUM_THREADS=8`), whose final DEF,
+stage reports and sign-off figures equal the signed-off run's.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 5863516 |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 5863516 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, signed-off run (and in CI) | a9514ea |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, clean-checkout run (and in CI) | 8243958 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, signed-off run; `make global_route`, eleventh pass | a9514ea, 017ff1e |
+| Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, clean-checkout run; `make global_route`, eleventh pass | 8243958, 017ff1e |
 | Global routing overflow | 0 | 0 at the end of the stage on the eleventh and tenth pass | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
-| Detailed routing violations | 0 | 0 after the ECO; 0 after iteration 13 on the eleventh pass (36,895 after the first; 3,833 s at 8 threads) | sign-off `routing`, signed-off run; `make route`, eleventh pass | a9514ea, 017ff1e |
-| Antenna nets after detailed routing | 0 | 0 after the ECO; 64 on the eleventh pass's routed wires, 0 after its antenna stage (one round) | sign-off `antenna`, signed-off run; `check_antennas` in the antenna stage | a9514ea, 017ff1e |
+| Detailed routing violations | 0 | 0 after the ECO; 0 after iteration 13 (36,895 after the first; 3,153 s at 8 threads) | sign-off `routing` and `make route`, clean-checkout run | 8243958 |
+| Antenna nets after detailed routing | 0 | 0 after the ECO; 64 on the routed wires, 0 after the antenna stage (one round) | sign-off `antenna` and `check_antennas` in the antenna stage, clean-checkout run | 8243958 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
 | Setup and hold after the global route's repair, func | met | -0.272 ns (TNS -1.20), +0.045 ns on the eleventh pass; tenth pass -0.651 ns (TNS -6.17), +0.023 ns | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
 | Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF PASS, 30 passed, none open (lock, frozen, levels and record not applicable; record wrote `runs/signoff.csv`) | `signoff run signoff/xtc.toml --record`, signed-off run | a9514ea |
-| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns before fill; +0.009 / +0.009 / +15.778 ns with the fill extracted as grounded metal (`make fill-timing`, 5ec6c10); typical +1.970, fast +2.359 ns | sign-off `slack`, signed-off run | a9514ea |
-| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.030 / +0.186, +0.092, +0.030 / +0.111, +0.068, +0.030 ns | sign-off `slack`, signed-off run | a9514ea |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.1 ps; 0.378 ns on `clk` at the slow corner (one writer output register, moved one level up its tree by the ECO), 0.588 ns in shift | sign-off `clocks`, signed-off run | a9514ea |
-| Slew and capacitance, every corner | none over | none (worst capacitance 56.4 fF on a bank's `A_DOUT` against 64 fF) | sign-off `electrical`, signed-off run | a9514ea |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.202% (14.4 mV), VSS 0.779% (9.3 mV) at 81.6 mW | sign-off `ir`, `power`, signed-off run | a9514ea |
-| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,723 instances, 65,563 nets, 344 ports) | sign-off, signed-off run | a9514ea |
-| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24 (12 runs on the synthesized and the final netlist, MBIST among them), 6 of 6, pass (432 of 27,955 compare points on random cycles), 12 of 12 | sign-off, signed-off run | a9514ea |
-| Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares (worst flop 147.1 um from a group), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, signed-off run | a9514ea |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 3,036 arcs, setup and hold within 0.01 ps, outputs 4.7 to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, signed-off run | a9514ea |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, signed-off run | a9514ea |
-| MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the signed-off run's final netlist | `tb/run_mbist_faults.sh` on the signed-off run's `final.v` | 5ec6c10 |
+| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF PASS, 32 passed, none open, lock and record (16 of 16 figures) among them; frozen and levels not applicable. The signed-off run wrote `runs/signoff.csv` with `--record` | `make signoff`, clean-checkout run; the first clean run on de9b175 gave the same | 8243958 |
+| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns before fill; +0.009 / +0.009 / +15.778 ns with the fill extracted as grounded metal (`make fill-timing`); typical +1.970, fast +2.359 ns | sign-off `slack` and `make fill-timing`, clean-checkout run | 8243958 |
+| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.030 / +0.186, +0.092, +0.030 / +0.111, +0.068, +0.030 ns | sign-off `slack`, clean-checkout run | 8243958 |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.1 ps; 0.378 ns on `clk` at the slow corner (one writer output register, moved one level up its tree by the ECO), 0.588 ns in shift | sign-off `clocks`, clean-checkout run | 8243958 |
+| Slew and capacitance, every corner | none over | none (worst capacitance 56.4 fF on a bank's `A_DOUT` against 64 fF) | sign-off `electrical`, clean-checkout run | 8243958 |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.202% (14.4 mV), VSS 0.779% (9.3 mV) at 81.6 mW | sign-off `ir`, `power`, clean-checkout run | 8243958 |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,723 instances, 65,563 nets, 344 ports) | sign-off, clean-checkout run | 8243958 |
+| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24 (12 runs on the synthesized and the final netlist, MBIST among them), 6 of 6, pass (7,819 of 8,251 registers proved, 432 on random runs), 12 of 12 | sign-off, clean-checkout run | 8243958 |
+| Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares (worst flop 147.1 um from a group), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, clean-checkout run | 8243958 |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 6,096 arcs of the `func` and `shift` models, setup and hold within 0.01 ps, outputs up to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, clean-checkout run | 8243958 |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, clean-checkout run | 8243958 |
+| MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the final netlist (the signed-off run's, equal to the clean-checkout run's) | `tb/run_mbist_faults.sh` on `final.v` | 5ec6c10 |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
 the repository.
@@ -151,31 +154,29 @@ times against sign-off's cell library, grows a cell only where its row has
 room within 5 um, puts back any cell moved further (with its orientation),
 sizes drivers over their capacitance limit on the extracted loads and has no
 other electrical repair (L37 to L39), and the eleventh pass signed off with
-it. `signoff/pending` is empty.
+it. `make signoff` from a clean checkout rebuilds that layout and passes
+(record *Sign-off from a clean checkout*). `signoff/pending` is empty.
 
 Open, with their figures:
 
 - Metal fill in timing: sign-off and the Liberty models exclude the fill.
   Extracted with the fill as grounded metal, which overstates its load,
   setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
-  rises from +0.023 to +0.029 ns in our session (`make fill-timing` on the
-  signed-off database, 5ec6c10, record *Metal fill in timing*). The models'
-  port arcs were not timed with the fill.
-- `make signoff` from a clean checkout has not been run on the scripts of
-  the signed-off run. That run started from the eleventh pass's databases up
-  to the antenna stage (scripts of 017ff1e, which those stages still have),
-  and the ECO and everything after it ran from the committed scripts.
+  rises from +0.023 to +0.029 ns in our session (`make fill-timing` in the
+  clean-checkout run, record *Metal fill in timing*). The models' port arcs
+  were not timed with the fill.
 - The ECO's margin: its `mbist` round's pin swap and rerouted nets took
   setup from +0.028 to +0.021 ns where its estimate read +0.053 ns, so
   the rounds' estimates run ahead of the extracted figures by a few tens of
   picoseconds.
 - The router's tail (L32): on the eleventh pass the violations still
   gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
-  east of its keep-out), but the route reached zero after iteration 13 in
-  3,833 s.
+  east of its keep-out), but the route reached zero after iteration 13
+  (3,153 s in the clean-checkout run).
 - Registers against the RTL: with equal registers kept apart, the `rtl`
-  check passes on the signed-off run, with 432 of 27,955
-  compare points resting on random cycles. Twenty-two RTL registers
+  check passes on the clean-checkout run. It proves the next state of 7,819
+  of 8,251 registers equal to the RTL, and the other 432 rest on 64 random
+  runs of 20,000 cycles without a difference. Twenty-two RTL registers
   still have no flop, all of them bits that synthesis sets as constants;
   sixteen are under `[[retimed]]`, and the other six (`aux_req[89]`,
   `[105]`, `[121]`, `[138]` and both butterflies' `multiplicand[17]`) were
@@ -193,9 +194,10 @@ Open, with their figures:
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
-- Mutant survivors: seven in the signed-off run (0, 6, 11, 95, 100, 102 and
-  110), each with its reason in `tb/README.md`; sign-off proved 108
-  equivalent to the design.
+- Mutant survivors: seven in the clean-checkout run, the same as in the
+  signed-off run (0, 6, 11, 95, 100, 102 and 110), each with its reason in
+  `tb/README.md`. Sign-off proved mutants 5, 24, 94 and 108 equivalent to
+  the design.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
