@@ -77,8 +77,21 @@ IR drop                           1.202%             1.202%
 router violations, DRC            0, 0               0, 0
 ================================  =================  =================
 
+Release run
+-----------
+
+``signoff run signoff/xtc.toml -j 14 --release`` then ran on the second
+run's build (release 1.1)::
+
+    SIGNOFF PASS xtc: 32 passed; not applicable: frozen, levels
+
+Its DRC ran 590 of the deck's rules, since the kit's extra rules are left
+out of a release of over 10,000 cells, where ``make signoff`` ran all 862
+with density. Both found no fault.
+
 What was not run
 ----------------
 
-The clean runs did not run ``signoff run --release``. The ECO's branch for a
-fifth legalization never ran in them, as in the signed-off run.
+The ECO's error branch after four legalizations never ran in these runs, as
+in the signed-off run. The fill timing has no pass or fail of its own; its
+figures are in record *Metal fill in timing*.

@@ -861,3 +861,13 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 0 antenna nets
      - 65,127, 1,116,694
      - ``021_signoff_from_clean_checkout.rst``
+   * - release run 1.1 (the clean-checkout run's build)
+     - 8243958
+     - ``signoff run --release``: SIGNOFF PASS, 32 passed, lock and record (16 of 16) among them
+     - +0.021
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,127, 1,116,694
+     - ``021_signoff_from_clean_checkout.rst``

@@ -205,13 +205,17 @@ ours either; sign-off's `clocks` check reads clock-pin slew.
 
 ## Release
 
-Release 1.0 is commit fad064d: the scripts of the signed-off run, the views
-that it built and the figures that it recorded. `signoff run
-signoff/xtc.toml --release` on it ended in SIGNOFF PASS with 31 checks passed
-(lock, frozen and levels not applicable), its record check within 2% of
-`runs/signoff.csv` on all 16 figures. Its DRC note says that the kit's extra
-rules were not run, as for every release of over 10,000 cells. Later commits
-change documents and one comment of `flow/eco.tcl`.
+Release 1.1 is commit 8243958: the scripts and views of the clean-checkout
+run, which add the `shift` timing models to the views of release 1.0
+(fad064d). `signoff run signoff/xtc.toml -j 14 --release` on that run's build,
+in a clone beside the lock folder, ended in SIGNOFF PASS with 32 checks
+passed (frozen and levels not applicable), the lock check and the record
+check (16 of 16 figures within 2% of `runs/signoff.csv`) among them. Its DRC
+note says that the kit's extra rules were not run, as for every release of
+over 10,000 cells (590 rules ran); the clean-checkout run's own sign-off ran
+all 862 with density and found no fault.
+Release 1.0's release run also passed (31 checks, no lock beside it). Later
+commits change documents only.
 
 `make handoff` builds the release's views into `build/flow/handoff/`, and
 `make signoff` builds them and runs every check:
