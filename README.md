@@ -11,7 +11,8 @@ IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 ![The signed-off layout: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
 The picture is the signed-off layout, drawn by `flow/render_layout.py` from
-the final DEF of the signed-off run (scripts of a9514ea): macros outlined and
+the final DEF of the signed-off run (scripts of a9514ea), which the
+clean-checkout run of 8243958 rebuilt byte for byte: macros outlined and
 named, standard cells coloured by unit (cells without a unit in their name
 take the unit of most of their neighbours), no routing, decap or fill. The
 congestion map in `runs/congestion.png` is the eleventh pass's first global
