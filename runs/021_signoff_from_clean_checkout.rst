@@ -63,7 +63,8 @@ The lock check passed in both (2 of 2), and so did the record check against
 ``runs/signoff.csv`` (16 of 16). The second run's ``rebuilt`` check compared 7
 views (the abstract and six models) where the first compared 4. In both runs
 every own check passed (7 of 7) and failed on its planted fault, the abstract
-and the model arcs passed, and ``make signoff`` exited 0.
+and the model arcs passed, and ``make signoff`` named no failed part and
+no make error.
 
 ================================  =================  =================
 Figure                            Signed-off run     Clean runs

@@ -853,7 +853,7 @@ before the clock tree, with no timing read.
      - ``021_signoff_from_clean_checkout.rst``
    * - clean-checkout run
      - 8243958
-     - ``make signoff`` from a fresh clone: SIGNOFF PASS, 32 passed (lock and record among them), own checks, shift models and fill timing pass
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS, 32 passed (lock and record among them), own checks and the model arcs of both modes pass, fill timing measured
      - +0.021
      - 0
      - +0.030

@@ -24,9 +24,9 @@ The block is **signed off**. `make signoff` from a clean checkout of
 8243958 (`NUM_THREADS=8`) rebuilt it from synthesis through routing, the ECO,
 fill and the hand-off views in 107 minutes, and `signoff run` on the result
 ended in SIGNOFF PASS with 32 checks passed, the lock and record checks among
-them, and none open. Our own checks, their planted faults, the model arc and
-abstract checks and the fill timing all passed in the same run (record
-*Sign-off from a clean checkout*). A first clean run on de9b175 gave the same
+them, and none open. Our own checks, their planted faults and the model arc
+and abstract checks passed in the same run, which also measured the timing
+with the fill extracted (record *Sign-off from a clean checkout*). A first clean run on de9b175 gave the same
 verdict. Both rebuilt the layout of the earlier sign-off run byte for byte.
 Setup is met by +0.021 ns at the slow corner in `func` and `mbist` and hold by
 +0.030 ns at the fast corner. Sign-off extracts before the metal fill. With the
