@@ -176,12 +176,12 @@ Open, with their figures:
   (3,153 s in the clean-checkout run).
 - Registers against the RTL: with equal registers kept apart, the `rtl`
   check passes on the clean-checkout run. It proves the next state of 7,819
-  of 8,251 registers equal to the RTL, and the other 432 rest on 64 random
-  runs of 20,000 cycles without a difference. Twenty-two RTL registers
-  still have no flop, all of them bits that synthesis sets as constants;
-  sixteen are under `[[retimed]]`, and the other six (`aux_req[89]`,
-  `[105]`, `[121]`, `[138]` and both butterflies' `multiplicand[17]`) were
-  not read.
+  of 8,251 registers equal to the RTL. The other 432 rest on 64 random runs
+  of 20,000 cycles without a difference: 413 that it could not match by
+  name, all in the auxiliary arbiter's queues and ports, and 19 undecided.
+  Sixteen RTL registers have no flop, all of them bits that synthesis sets
+  as constants and all listed under `[[retimed]]` (the check's point list,
+  `build/signoff/full/rtl/points.txt`).
 - Utilization at the scanned netlist is 53.96% on the tenth and eleventh
   passes (target 53% +/- 1), since synthesis keeps 51 more flops.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
