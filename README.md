@@ -114,7 +114,7 @@ Closed: the specification with its floorplan, clocking and corrected size, the
 interface description, the design review table (L1 to L15 from the second
 pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
 the sixth, L27 from the seventh, L28 from the eighth, L29 to L32 from the
-ninth, L33 and L34 from the tenth, L35 to L37 from the eleventh), the bit-exact model and its tests, the full
+ninth, L33 and L34 from the tenth, L35 to L39 from the eleventh), the bit-exact model and its tests, the full
 RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
 separator's adders (L19) and the subtractor's queue heads (L22, proven equal
 by `make proof`), the self-checking testbench (bench, coverage and mutants
@@ -156,7 +156,9 @@ room within 5 um, puts back any cell moved further (with its orientation),
 sizes drivers over their capacitance limit on the extracted loads and has no
 other electrical repair (L37 to L39), and the eleventh pass signed off with
 it. `make signoff` from a clean checkout rebuilds that layout and passes
-(record *Sign-off from a clean checkout*). `signoff/pending` is empty.
+(record *Sign-off from a clean checkout*). The hand-off views now include
+`shift` timing models, and `make fill-timing` measures the timing with the
+fill extracted (record *Metal fill in timing*). `signoff/pending` is empty.
 
 Open, with their figures:
 
