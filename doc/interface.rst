@@ -139,22 +139,26 @@ other                 r       reads 0, writes ignored, response still sent
 =======  ===========  ======  ===================================================  ==========
 
 Unused bits read as zero and ignore writes. STATUS follows the core through
-two-flop synchronizers:
+two-flop synchronizers, and the ring node shows a new value only once it has
+seen it on two ring cycles in a row. STATUS and the fail map therefore always
+show a combination that the core has shown, and bits that change together in
+the core change in the same read.
 
 ===================  ==============================================================
 Bit                  Meaning
 ===================  ==============================================================
 core active          The core accepts inputs (a set is held, no start-up or MBIST).
 mbist_running        From the moment the core takes the MBIST start, through the
-                     drain, the alignment and the run, until start-up begins.
-mbist_done           A level, set when a run ends and held until the next run
-                     begins its alignment.
+                     alignment, the drain and the run, until start-up begins.
+mbist_done           A level, set when a run ends and held until the core takes
+                     the next MBIST start.
 any mbist fail       OR of the fail map below.
 ===================  ==============================================================
 
-The fail registers hold the ring's copy of the wrappers' sticky flags. The ring
-captures it when the synchronized mbist_done rises, and keeps it until the next
-capture or a ring reset.
+The fail registers hold the ring's copy of the wrappers' sticky flags. The core
+shows the map only while mbist_done is set and 0 otherwise, and the ring takes
+it with every new STATUS value. So the first read that shows mbist_done also
+shows the fail bit of that run.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -177,18 +181,21 @@ The core compares every set it receives with the applied one. An equal set
 changes nothing and does not drain. A different set is applied with the
 pipeline drained (see the specification, section One-block-late update). A set
 with mbist_start set starts MBIST only when the core already holds a full set,
-and its other fields are then ignored. Sets that arrive during alignment or
-MBIST are ignored. Start-up after MBIST fetches the ring's current set, so the
-last write still takes effect.
+and its other fields are then ignored. Sets that arrive after the start is
+taken are not applied. Start-up after MBIST fetches the ring's current set, so
+the last write still takes effect.
 
 MBIST
 -----
 
-MBIST is started by writing 0x01 to TEST. The core drains the blocks in
-flight and delivers their outputs, then aligns the two input streams by
-accepting only on the lagging port until the accepted counts are equal, and
-drops the partial block. If both sources stop while the counts differ, MBIST
-waits, with mbist_running high, until the lagging port delivers. The run
+MBIST is started by writing 0x01 to TEST. Normal acceptance ends two clk
+cycles after the core takes the start: wr_ready and rd_ready are low from then
+on, except that the lagging port accepts until the accepted writer and read
+counts are equal. Every block that is complete at equal counts, including one
+that the alignment completes, then delivers its 32 corrected samples on each
+channel, and only the samples after the last complete block (the partial
+block) are dropped. If both sources stop while the counts differ, MBIST waits,
+with mbist_running high, until the lagging port delivers. The run
 takes 2,572 clk cycles (19.3 us) and ends with start-up, after which the core
 accepts traffic again with zero weights and blocks numbered from 0. The
 samples of the discarded partial block give no output, and the next sample
@@ -210,8 +217,9 @@ Weight read and weight update     Sequenced by the bin processor, never concurre
 Delay line, framer and            The framer's write wins, and the subtractor's read waits a
 subtractor                        cycle. The framer runs 32 samples ahead, so no read sees a
                                   stale word.
-MBIST and traffic                 MBIST starts only after drain and alignment. Complete blocks
-                                  are delivered first, the partial block is discarded.
+MBIST and traffic                 Acceptance stops and the streams are aligned first. Every
+                                  complete block is delivered, the partial block is discarded,
+                                  and MBIST starts with the pipeline drained.
 Ring write and transfer in        The write updates the register at once and causes a new full
 flight                            transfer after the current one. The last write wins.
 Set equal to the applied one      Nothing happens, no drain. If a different set is waiting for
@@ -243,10 +251,10 @@ While the ring is in reset, ring_out_valid is low and ring input is ignored.
 =================  ==============================================  ===========================================
 Reset              Core side                                       Ring side
 =================  ==============================================  ===========================================
-rst_n alone        Blocks in flight lost, weights zeroed, the set  Registers and the fail map are kept.
-                   fetched again. A transfer in flight is          STATUS reads core active, mbist_running
-                   captured again after release or replaced by     and mbist_done as 0 until the core reports
-                   the one that the core's request causes, so the  again. A pending or sent MBIST start is
+rst_n alone        Blocks in flight lost, weights zeroed, the set  Registers are kept. STATUS and the fail
+                   fetched again. A transfer in flight is          map read 0 until start-up ends, because
+                   captured again after release or replaced by     the core shows no MBIST result after its
+                   the one that the core's request causes, so the  reset. A pending or sent MBIST start is
                    core ends with the ring's set. An MBIST start   not carried out.
                    in flight arrives without a held set and is
                    ignored. Formatter and front end must restart

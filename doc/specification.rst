@@ -488,13 +488,18 @@ as an ordinary set and starts nothing. The ring clears its pending start when
 it loads the transfer, so a set sent again (for example on the core's start-up
 request) never starts MBIST.
 
-Entry drains the pipeline as for a settings change, and the outputs of every
-complete block are delivered first. The framer then aligns the ports. It
-accepts only on the lagging port until the accepted writer and read counts are
-equal, then discards the partial block and both skid buffers. If both sources
-stop while the counts differ, MBIST waits until the lagging port delivers.
-Once the start is taken, no set is applied until MBIST ends, and sets that
-arrive during alignment or MBIST are ignored. Start-up fetches the ring's
+Entry first ends normal acceptance. From the cycle after the start is taken,
+the framer accepts only on the lagging port until the accepted writer and read
+counts are equal, so wr_ready and rd_ready are low from the second cycle on
+unless the alignment needs an item. The framer settles once the counts are
+equal, every held item has been taken as a sample time and every complete
+block has been framed. Until then the engine keeps starting complete blocks
+as usual, so every block that is complete at equal counts, including one that
+the alignment completes, delivers its outputs. Then the pipeline drains as for
+a settings change, the partial block and the skid buffers are discarded, and
+MBIST starts. If both sources stop while the counts differ, MBIST waits until
+the lagging port delivers. Once the start is taken, no set is applied until
+MBIST ends. Start-up fetches the ring's
 current set afterwards, so the last write still takes effect.
 
 The controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down

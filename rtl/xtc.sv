@@ -65,7 +65,7 @@ module xtc #(
 
   logic                 accept;
   logic                 align;
-  logic                 aligned;
+  logic                 settled;
   logic                 discard;
   logic                 restart;
   logic                 blk_ready;
@@ -146,7 +146,7 @@ module xtc #(
     .rd_ready    (rd_ready),
     .accept      (accept),
     .align       (align),
-    .aligned     (aligned),
+    .settled     (settled),
     .discard     (discard),
     .restart     (restart),
     .blk_ready   (blk_ready),
@@ -242,7 +242,7 @@ module xtc #(
     .settings    (settings),
     .accept      (accept),
     .align       (align),
-    .aligned     (aligned),
+    .settled     (settled),
     .discard     (discard),
     .restart     (restart),
     .blk_ready   (blk_ready),

@@ -19,7 +19,7 @@ module xtc_framer (
 
   input  logic                 accept,
   input  logic                 align,
-  output logic                 aligned,
+  output logic                 settled,
   input  logic                 discard,
   input  logic                 restart,
   output logic                 blk_ready,
@@ -118,7 +118,14 @@ module xtc_framer (
     .held       (rd_held)
   );
 
-  assign aligned = align & ~wr_ready & ~rd_ready & (wr_held == rd_held);
+  // Settled once the counts are equal and every held item has become a
+  // sample time, so a block that the alignment completes is framed too.
+  assign settled = align
+                 & ~wr_ready
+                 & ~rd_ready
+                 & (wr_held == 2'd0)
+                 & (rd_held == 2'd0)
+                 & (pending == 2'd0);
 
   // sample times
   // A third complete block would need the segment that the oldest waiting

@@ -81,11 +81,12 @@ module xtc_ring_node (
   logic        load_transfer;
   logic        transfer_clk;
 
+  logic [2:0]  status_seen;
+  logic [2:0]  status_last;
+  logic        status_update;
   logic        mbist_running;
   logic        mbist_done;
   logic        core_active;
-  logic        mbist_done_last;
-  logic        capture_fail;
   logic [12:0] fail_map;
   logic        fail_clk;
 
@@ -306,24 +307,33 @@ module xtc_ring_node (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     ({status.mbist_running, status.mbist_done, status.active}),
-    .q     ({mbist_running, mbist_done, core_active})
+    .q     (status_seen)
   );
+
+  // Bits that change on one core edge can leave their synchronizers on
+  // different ring cycles, so a new value is shown only once it has been seen
+  // on two cycles in a row. The fail map is taken straight from the core at
+  // that edge. It changes only on the core edge that changes mbist_done, at
+  // least three ring cycles earlier.
+  assign status_update = (status_seen == status_last) && (status_seen != {mbist_running, mbist_done, core_active});
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      mbist_done_last <= 1'b0;
+      status_last   <= 3'b000;
+      mbist_running <= 1'b0;
+      mbist_done    <= 1'b0;
+      core_active   <= 1'b0;
     end else begin
-      mbist_done_last <= mbist_done;
+      status_last <= status_seen;
+      if (status_update) begin
+        {mbist_running, mbist_done, core_active} <= status_seen;
+      end
     end
   end
 
-  // The fail map is taken straight from the core domain. It has been stable
-  // for the two synchronizer cycles by the time the done level rises here.
-  assign capture_fail = mbist_done && !mbist_done_last;
-
   xtc_clock_gate u_fail_gate (
     .clk         (ring_clk),
-    .enable      (capture_fail),
+    .enable      (status_update),
     .test_enable (cg_test_en),
     .gated_clk   (fail_clk)
   );

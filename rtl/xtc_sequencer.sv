@@ -2,9 +2,10 @@
 // and MBIST entry. Three tracks wait for each other through done flags: the
 // engine steps through G1 to G5, the bin processor through gradient, update3,
 // replica and update12 of its period (at most one period behind), and the
-// framer and subtractor start when their inputs are ready. A new setting or an
-// MBIST request holds back new blocks until both blocks in flight have
-// finished, and only then is the setting applied or MBIST started.
+// framer and subtractor start when their inputs are ready. A new setting holds
+// back new blocks until both blocks in flight have finished, and only then is
+// it applied. An MBIST request first stops the ports and lets the framer align
+// them, runs every complete block to its outputs, then drains and starts MBIST.
 module xtc_sequencer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -26,7 +27,7 @@ module xtc_sequencer (
 
   output logic                 accept,
   output logic                 align,
-  input  logic                 aligned,
+  input  logic                 settled,
   output logic                 discard,
   output logic                 restart,
   input  logic                 blk_ready,
@@ -55,7 +56,6 @@ module xtc_sequencer (
     MODE_WAIT_SET,
     MODE_RUN,
     MODE_APPLY,
-    MODE_ALIGN,
     MODE_BIST
   } mode_e;
 
@@ -79,6 +79,8 @@ module xtc_sequencer (
   logic        held;
   logic        set_pending;
   logic        mbist_pending;
+  logic        take_mbist;
+  logic        blocks_left;
   logic        hold;
   logic        drained;
   logic        take_set;
@@ -151,9 +153,15 @@ module xtc_sequencer (
   // drain, and a set equal to the applied one causes no drain. The core acts
   // on mbist_start only while it already holds a set.
   assign take_set    = set_valid & ~held & ((mode == MODE_CLEAR) | (mode == MODE_WAIT_SET));
-  assign queue_set   = set_valid & held & (mode != MODE_ALIGN) & (mode != MODE_BIST);
+  assign queue_set   = set_valid & held & (mode != MODE_BIST);
+  assign take_mbist  = queue_set & set_data.mbist_start;
   assign set_differs = (set_data[23:0] != settings[23:0]);
-  assign hold        = set_pending | mbist_pending;
+
+  // While MBIST waits, a pending set holds nothing back, because it is never
+  // applied. New blocks stop only once the framer has settled and the last
+  // complete block has started.
+  assign blocks_left = ~settled | framed | frame_busy;
+  assign hold        = mbist_pending ? ~blocks_left : set_pending;
 
   assign drained = (group == STEP_END)
                  & ~front_valid
@@ -222,8 +230,9 @@ module xtc_sequencer (
         held <= 1'b1;
       end
 
-      if (queue_set && set_data.mbist_start) begin
+      if (take_mbist) begin
         mbist_pending <= 1'b1;
+        done_flag     <= 1'b0;
       end else if (queue_set && set_differs) begin
         set_pending <= 1'b1;
       end
@@ -249,10 +258,11 @@ module xtc_sequencer (
         MODE_RUN: begin
           if (hold && drained) begin
             if (mbist_pending) begin
-              mode          <= MODE_ALIGN;
+              mode          <= MODE_BIST;
               mbist_pending <= 1'b0;
               set_pending   <= 1'b0;
-              done_flag     <= 1'b0;
+              discard       <= 1'b1;
+              mbist_start   <= 1'b1;
             end else begin
               mode        <= MODE_APPLY;
               clear_pairs <= changed_pairs;
@@ -276,14 +286,6 @@ module xtc_sequencer (
           end
         end
 
-        MODE_ALIGN: begin
-          if (aligned) begin
-            discard     <= 1'b1;
-            mbist_start <= 1'b1;
-            mode        <= MODE_BIST;
-          end
-        end
-
         MODE_BIST: begin
           if (mbist_done) begin
             done_flag   <= 1'b1;
@@ -300,8 +302,8 @@ module xtc_sequencer (
     end
   end
 
-  assign accept      = (mode == MODE_RUN) | (mode == MODE_APPLY);
-  assign align       = (mode == MODE_ALIGN);
+  assign accept      = ((mode == MODE_RUN) | (mode == MODE_APPLY)) & ~mbist_pending;
+  assign align       = mbist_pending;
   assign set_request = ~held;
 
   // status
@@ -311,7 +313,7 @@ module xtc_sequencer (
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status.mbist_running <= mbist_pending | (mode == MODE_ALIGN) | (mode == MODE_BIST);
+      status.mbist_running <= mbist_pending | (mode == MODE_BIST);
       status.mbist_done    <= done_flag;
       status.mbist_fail    <= done_flag ? mbist_fail : 13'd0;
       status.active        <= accept;
@@ -517,7 +519,6 @@ module xtc_sequencer (
   // The next frame overwrites the A1 and A2 inputs, so it waits until the
   // replica of the current front block has read their outputs.
   assign issue_frame = running
-                     & ~mbist_pending
                      & ~framed
                      & ~frame_busy
                      & ~frame_start

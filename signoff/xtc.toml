@@ -76,7 +76,7 @@ reason = "MBIST running and done flags read by the ring node"
 scheme = "qualified"
 from = ["u_sequencer.status_*__reg"]
 to = ["u_ring.u_node.fail_map_*__reg"]
-reason = "MBIST fail map, static once the synchronized done flag is seen"
+reason = "MBIST fail map, taken when the synchronized status has held for two ring cycles; the core changes it only with the done flag"
 
 [power]
 workload = "test=workload"
