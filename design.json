@@ -86,7 +86,9 @@
       "+test=max_step",
       "+test=settings",
       "+test=mbist_align",
-      "+test=ring"
+      "+test=ring",
+      "+test=mbist_drain",
+      "+test=mbist_full_rate"
     ]
   },
   "spec": "doc/specification.rst",

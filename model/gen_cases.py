@@ -33,6 +33,7 @@ FREEZE_AT = 14
 FREEZE_CHECKED = 8
 SETTINGS_PAUSES = (4, 20, 32, 38)
 ALIGN_BLOCKS = 14
+DRAIN_BLOCKS = 3
 
 
 def pair_map_bits(pair_map):
@@ -318,6 +319,27 @@ def run_ring(rng):
     return [segment]
 
 
+def run_mbist_drain(rng):
+    first = Segment(DEFAULTS)
+    first.blocks(Crosstalk(rng), DRAIN_BLOCKS)
+    second = Segment(DEFAULTS)
+    second.blocks(Crosstalk(rng), 4)
+    return [first, second]
+
+
+# The bench stops each segment where MBIST stops the ports, which the model
+# cannot place, and checks the complete blocks taken by then. A segment must
+# therefore hold more blocks than the framer can take by that time, about
+# eight past the last block out when TEST is written (3 and 10 in the bench).
+def run_mbist_full_rate(rng):
+    segments = []
+    for count in (12, 20, 4):
+        segment = Segment(FAST)
+        segment.blocks(Crosstalk(rng), count)
+        segments.append(segment)
+    return segments
+
+
 RUNS = [
     ("workload", run_workload),
     ("full_scale", run_full_scale),
@@ -331,6 +353,8 @@ RUNS = [
     ("settings", run_settings),
     ("mbist_align", run_mbist_align),
     ("ring", run_ring),
+    ("mbist_drain", run_mbist_drain),
+    ("mbist_full_rate", run_mbist_full_rate),
 ]
 
 

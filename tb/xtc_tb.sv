@@ -55,6 +55,11 @@ module xtc_tb;
   localparam int SETTINGS_PAUSE2     = 32;
   localparam int SETTINGS_PAUSE3     = 38;
   localparam int ALIGN_BLOCKS        = 14;
+  localparam int DRAIN_BLOCKS        = 3;
+
+  // output blocks delivered when the full-rate run writes TEST
+  localparam int FULL_RATE_FIRST     = 3;
+  localparam int FULL_RATE_SECOND    = 10;
 
   // output blocks at which the stall run changes cs_ready
   localparam int STALL_PULSE_BLOCKS  = 12;
@@ -641,34 +646,73 @@ module xtc_tb;
 
   // memory BIST
 
-  task automatic run_mbist(input bit hold_inputs);
-    logic [7:0] status;
-    logic [7:0] value;
-    int         polls;
+  task automatic start_mbist();
+    logic [23:0] packet;
+    longint      latency;
     ring_send({KIND_WRITE, 6'd0}, REG_TEST, 8'h01);
-    begin
-      logic [23:0] packet;
-      longint      latency;
-      ring_receive(packet, latency, "write of TEST");
-      if (packet[23:8] !== {KIND_RESPONSE, 6'd0, REG_TEST} || packet[7:1] !== 7'd0)
-        fail($sformatf("response %h to the MBIST start", packet));
-    end
-    polls = 0;
-    do begin
-      #(1000.0);
-      ring_read(REG_STATUS, status);
-      if (status[STATUS_RUNNING] || status[STATUS_DONE])
-        in_hold |= hold_inputs;
-      polls++;
-      if (polls > 400)
-        fail($sformatf("MBIST not done, STATUS %h", status));
-    end while (!status[STATUS_DONE] || status[STATUS_RUNNING]);
-    if (status[STATUS_FAIL] !== (mbist_expected != 13'd0))
-      fail($sformatf("MBIST STATUS %h, expected fail map %h", status, mbist_expected));
+    ring_receive(packet, latency, "write of TEST");
+    if (packet[23:8] !== {KIND_RESPONSE, 6'd0, REG_TEST} || packet[7:1] !== 7'd0)
+      fail($sformatf("response %h to the MBIST start", packet));
+  endtask
+
+  task automatic check_fail_map();
+    logic [7:0] value;
     ring_check(REG_FAIL0, mbist_expected[7:0]);
     ring_read(REG_FAIL1, value);
     if (value[4:0] !== mbist_expected[12:8])
       fail($sformatf("MBIST_FAIL1 reads %h, expected fail map %h", value, mbist_expected));
+  endtask
+
+  // The input segment ends where MBIST stops the ports. Each port is offered
+  // up to the count that the other has reached, so the lagging port can catch
+  // up and the leading one gets nothing more, and only the complete blocks
+  // taken so far may give output.
+  task automatic close_segment();
+    int taken;
+    taken = wr_pos > rd_pos ? wr_pos : rd_pos;
+    feed(taken, taken);
+    out_count = taken / BLOCK * BLOCK;
+    $display("MBIST running with %0d writer and %0d read samples taken, %0d outputs delivered",
+             wr_pos, rd_pos, out_pos);
+    if (out_pos > out_count)
+      fail($sformatf("%0d outputs from %0d complete blocks", out_pos, taken / BLOCK));
+  endtask
+
+  task automatic check_drained();
+    $display("MBIST done with %0d writer and %0d read samples taken, %0d outputs delivered",
+             wr_pos, rd_pos, out_pos);
+    if (wr_pos != rd_pos)
+      fail($sformatf("streams left unequal by MBIST: %0d writer and %0d read samples", wr_pos, rd_pos));
+    if (out_pos != out_count)
+      fail($sformatf("%0d of the %0d outputs of the %0d complete blocks taken came out before MBIST ended",
+                     out_pos, out_count, out_count / BLOCK));
+  endtask
+
+  task automatic run_mbist(input bit hold_inputs, input bit close_inputs = 1'b0);
+    logic [7:0] status;
+    int         polls;
+    bit         closed;
+    start_mbist();
+    closed = 1'b0;
+    polls = 0;
+    do begin
+      #(1000.0);
+      ring_read(REG_STATUS, status);
+      if (status[STATUS_RUNNING] || status[STATUS_DONE]) begin
+        in_hold |= hold_inputs;
+        if (close_inputs && !closed)
+          close_segment();
+        closed = 1'b1;
+      end
+      polls++;
+      if (polls > 400)
+        fail($sformatf("MBIST not done, STATUS %h", status));
+    end while (!status[STATUS_DONE] || status[STATUS_RUNNING]);
+    if (close_inputs)
+      check_drained();
+    if (status[STATUS_FAIL] !== (mbist_expected != 13'd0))
+      fail($sformatf("MBIST STATUS %h, expected fail map %h", status, mbist_expected));
+    check_fail_map();
     $display("MBIST done after %0d status polls, fail map %h", polls, mbist_expected);
   endtask
 
@@ -1025,6 +1069,38 @@ module xtc_tb;
     ring_check(REG_PAIRMAP1, RING_PAIRMAP1);
   endtask
 
+  // Three blocks are taken before the first output, and TEST is written
+  // right after the last sample time is taken.
+  task automatic run_mbist_drain();
+    feed_blocks(DRAIN_BLOCKS);
+    wait_accepted(DRAIN_BLOCKS * BLOCK, DRAIN_BLOCKS * BLOCK, "before MBIST");
+    $display("MBIST requested with %0d sample times taken and %0d outputs delivered", wr_pos, out_pos);
+    run_mbist(1'b0, 1'b1);
+    input_segment(1);
+    output_segment(1);
+    finish_segment("after MBIST");
+  endtask
+
+  task automatic full_rate_mbist(input int blocks_out);
+    feed(in_count, in_count);
+    wait_outputs(blocks_out * BLOCK, $sformatf("segment %0d before MBIST", out_segment));
+    run_mbist(1'b0, 1'b1);
+    if (wr_pos >= in_count)
+      fail($sformatf("case segment %0d ran out before MBIST stopped the ports", out_segment));
+  endtask
+
+  // The second MBIST drains blocks whose replica is no longer zero.
+  task automatic run_mbist_full_rate();
+    fast_step();
+    full_rate_mbist(FULL_RATE_FIRST);
+    input_segment(1);
+    output_segment(1);
+    full_rate_mbist(FULL_RATE_SECOND);
+    input_segment(2);
+    output_segment(2);
+    finish_segment("after the second MBIST");
+  endtask
+
   // watchdog
 
   initial begin
@@ -1125,6 +1201,8 @@ module xtc_tb;
       "settings":      run_settings();
       "mbist_align":   run_mbist_align();
       "ring":          run_ring();
+      "mbist_drain":   run_mbist_drain();
+      "mbist_full_rate": run_mbist_full_rate();
       default:         fail("unknown test");
     endcase
 
