@@ -340,6 +340,12 @@ def run_mbist_full_rate(rng):
     return segments
 
 
+def run_mbist_status(rng):
+    segment = Segment(DEFAULTS)
+    segment.blocks(Crosstalk(rng), 4)
+    return [segment]
+
+
 RUNS = [
     ("workload", run_workload),
     ("full_scale", run_full_scale),
@@ -355,6 +361,7 @@ RUNS = [
     ("ring", run_ring),
     ("mbist_drain", run_mbist_drain),
     ("mbist_full_rate", run_mbist_full_rate),
+    ("mbist_status", run_mbist_status),
 ]
 
 

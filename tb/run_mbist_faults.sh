@@ -12,6 +12,9 @@ mkdir -p "$build"
 # fail map bit of each macro, as in MBIST_FAIL0 and MBIST_FAIL1
 macros=(u_tb0 u_tb1 u_tb2 u_tb3 u_tb4 u_tb5 u_tb6 u_tb7 u_wb0 u_wb1 u_sa u_se u_dl)
 
+# STATUS polls with one macro of each fail register, by bit number
+status_bits=(0 12)
+
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 core=$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
@@ -69,8 +72,29 @@ for target in "${targets[@]}"; do
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q "^planted fault" "$log"; then
     fail "$target run without a fault: $(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log")"
   fi
+
+  # STATUS read back to back at the end of the run, at every ring clock phase
+  right=0
+  for index in "${status_bits[@]}"; do
+    macro=${macros[$index]}
+    log="$build/$target/status_$macro.log"
+    timeout 900 "$build/$target/obj/bench" +test=mbist_status +period_ns=7.52 "+sram_fault=$macro" \
+      "+mbist_fail=$(printf '%04x' $((1 << index)))" > "$log" 2>&1
+    planted=$(grep -c "^planted fault" "$log")
+    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && [ "$planted" -eq 1 ]; then
+      right=$((right + 1))
+      printf '%-8s %-6s STATUS right at every phase\n' "$target" "$macro"
+    else
+      printf '%-8s %-6s STATUS FAIL (%s faults planted) %s\n' "$target" "$macro" "$planted" \
+        "$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log")"
+    fi
+  done
+
   summary="$summary, $flagged of ${#macros[@]} on $target"
   [ "$flagged" -eq "${#macros[@]}" ] || fail "only ${summary#, }"
+  [ "$right" -eq "${#status_bits[@]}" ] ||
+    fail "STATUS at the end of MBIST wrong for $((${#status_bits[@]} - right)) of ${#status_bits[@]} macros on $target"
 done
 
-echo "PASS mbist-faults: each planted fault read back alone over the ring, ${summary#, }"
+echo "PASS mbist-faults: each planted fault read back alone over the ring, ${summary#, }," \
+  "and STATUS right at the end of the run"

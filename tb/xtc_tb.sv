@@ -61,6 +61,13 @@ module xtc_tb;
   localparam int FULL_RATE_FIRST     = 3;
   localparam int FULL_RATE_SECOND    = 10;
 
+  // STATUS polls at the end of MBIST: ring clock phases against clk, poll
+  // starts in ring cycles (one per cycle of a read), reads after done
+  localparam int STATUS_PHASES       = 4;
+  localparam int STATUS_OFFSETS      = 3;
+  localparam int STATUS_AFTER_DONE   = 3;
+  localparam int STATUS_READS_MAX    = 400;
+
   // output blocks at which the stall run changes cs_ready
   localparam int STALL_PULSE_BLOCKS  = 12;
   localparam int STALL_RANDOM_BLOCKS = 24;
@@ -160,12 +167,24 @@ module xtc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  bit ring_stopped;
+  bit  ring_stopped;
+  bit  ring_align;
+  real ring_offset;
 
+  // With ring_align set, the next rising edge of ring_clk is held back until
+  // ring_offset after a rising edge of clk, which sets the phase of the clocks.
   initial begin
     ring_clk = 1'b0;
     #(RING_PHASE);
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk & ~ring_stopped;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      if (ring_align && !ring_clk) begin
+        @(posedge clk);
+        #(ring_offset);
+        ring_align = 1'b0;
+      end
+      ring_clk = ~ring_clk & ~ring_stopped;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -716,6 +735,97 @@ module xtc_tb;
     $display("MBIST done after %0d status polls, fail map %h", polls, mbist_expected);
   endtask
 
+  // STATUS is read in back-to-back packets from the TEST write until
+  // STATUS_AFTER_DONE reads after the first one with done. At the end of the
+  // run, running must fall in the read in which done rises, and that read must
+  // show the fail bit of the run. Errors are counted, not fatal, so every
+  // phase is reported.
+  task automatic poll_status(input string run, input longint test_cycle, output int first_done,
+                             inout int errors);
+    logic [7:0]  read_bytes [3];
+    longint      sent [$];
+    logic [23:0] packet;
+    logic [7:0]  status;
+    longint      read_cycle;
+    int          byte_index;
+    int          reads;
+    int          after_done;
+    bit          running_seen;
+    bit          done_seen;
+    bit          stopping;
+    string       problem;
+    read_bytes = '{{KIND_READ, 6'd0}, REG_STATUS, 8'h00};
+    byte_index   = 0;
+    reads        = 0;
+    after_done   = 0;
+    running_seen = 1'b0;
+    done_seen    = 1'b0;
+    stopping     = 1'b0;
+    first_done   = -1;
+    forever begin
+      @(negedge ring_clk);
+
+      // responses, in the order of the reads
+      while (ring_rx.size() > 0) begin
+        packet = ring_rx.pop_front();
+        void'(ring_rx_time.pop_front());
+        if (sent.size() == 0)
+          fail($sformatf("%s: response %h to no read", run, packet));
+        read_cycle = sent.pop_front() - test_cycle;
+        if (packet[23:8] !== {KIND_RESPONSE, 6'd0, REG_STATUS} || $isunknown(packet[7:0]))
+          fail($sformatf("%s: response %h to a read of STATUS", run, packet));
+        status  = packet[7:0];
+        problem = "";
+        if (!done_seen) begin
+          if (status[STATUS_DONE]) begin
+            done_seen  = 1'b1;
+            first_done = int'(read_cycle);
+            if (!running_seen)
+              problem = "done without an earlier read with running";
+            else if (status[STATUS_RUNNING])
+              problem = "done rose before running fell";
+            else if (status[STATUS_FAIL] !== (mbist_expected != 13'd0))
+              problem = "first read with done has the wrong fail bit";
+          end else if (status[STATUS_RUNNING]) begin
+            running_seen = 1'b1;
+          end else if (running_seen) begin
+            problem = "neither running nor done after running";
+          end
+        end else begin
+          after_done++;
+          if (!status[STATUS_DONE] || status[STATUS_RUNNING])
+            problem = "running or not done after done";
+          else if (status[STATUS_FAIL] !== (mbist_expected != 13'd0))
+            problem = "wrong fail bit after done";
+        end
+        if (problem != "") begin
+          $display("%s: STATUS %h %0d ring cycles after the TEST write, %s (fail map %h)",
+                   run, status, read_cycle, problem, mbist_expected);
+          errors++;
+        end
+      end
+
+      if (byte_index == 0 && (stopping || after_done >= STATUS_AFTER_DONE)) begin
+        stopping      = 1'b1;
+        ring_in_valid = 1'b0;
+        if (sent.size() == 0)
+          break;
+        continue;
+      end
+      if (byte_index == 0) begin
+        sent.push_back(ring_cycle);
+        reads++;
+        if (reads > STATUS_READS_MAX)
+          fail($sformatf("%s: MBIST not done after %0d STATUS reads", run, reads));
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data  = read_bytes[byte_index];
+      byte_index    = (byte_index + 1) % 3;
+    end
+    $display("%s: %0d STATUS reads, first with done %0d ring cycles after the TEST write",
+             run, reads, first_done);
+  endtask
+
   // both resets from time zero
 
   task automatic start_up(input int core_cycles, input int ring_cycles);
@@ -1101,6 +1211,63 @@ module xtc_tb;
     finish_segment("after the second MBIST");
   endtask
 
+  // One MBIST run for every ring clock phase and poll start. Both resets come
+  // before each run, because the fail map of a previous run would already
+  // show the fail bit. For each phase, the three poll starts must put the
+  // first read with done in three consecutive ring cycles, so some read
+  // lands in each of the first three ring cycles after done crosses.
+  task automatic run_mbist_status();
+    int         first_done [STATUS_OFFSETS];
+    int         errors;
+    int         polls;
+    int         earliest;
+    int         latest;
+    logic [7:0] status;
+    string      run;
+    errors = 0;
+    for (int phase = 0; phase < STATUS_PHASES; phase++) begin
+      for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+        run = $sformatf("MBIST at phase %0d, polls from ring cycle %0d", phase, offset);
+        if (phase + offset > 0) begin
+          both_resets(0);
+          repeat (RING_RESET_MIN) @(negedge ring_clk);
+        end
+
+        // core active after start-up, with no run and an empty fail map
+        polls = 0;
+        do begin
+          ring_read(REG_STATUS, status);
+          polls++;
+          if (polls > 40)
+            fail($sformatf("%s: core not active after start-up, STATUS %h", run, status));
+        end while (!status[STATUS_ACTIVE]);
+        if (status[STATUS_DONE] || status[STATUS_FAIL] || status[STATUS_RUNNING])
+          fail($sformatf("%s: STATUS %h after both resets", run, status));
+
+        ring_offset = (phase + 0.5) * period_ns / STATUS_PHASES;
+        ring_align  = 1'b1;
+        wait (!ring_align);
+        start_mbist();
+        repeat (offset) @(negedge ring_clk);
+        poll_status(run, ring_sent, first_done[offset], errors);
+        check_fail_map();
+      end
+      earliest = first_done[0];
+      latest   = first_done[0];
+      foreach (first_done[offset]) begin
+        earliest = first_done[offset] < earliest ? first_done[offset] : earliest;
+        latest   = first_done[offset] > latest ? first_done[offset] : latest;
+      end
+      if (latest - earliest != STATUS_OFFSETS - 1 || first_done[0] == first_done[1] ||
+          first_done[1] == first_done[2] || first_done[0] == first_done[2])
+        fail($sformatf("phase %0d: first reads with done %0d, %0d and %0d ring cycles after the TEST write",
+                       phase, first_done[0], first_done[1], first_done[2]));
+    end
+    if (errors != 0)
+      fail($sformatf("%0d STATUS reads broke the rules at the end of MBIST", errors));
+    finish_segment("after the MBIST runs");
+  endtask
+
   // watchdog
 
   initial begin
@@ -1203,6 +1370,7 @@ module xtc_tb;
       "ring":          run_ring();
       "mbist_drain":   run_mbist_drain();
       "mbist_full_rate": run_mbist_full_rate();
+      "mbist_status":  run_mbist_status();
       default:         fail("unknown test");
     endcase
 

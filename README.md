@@ -255,7 +255,7 @@ timing models and the open items.
 | `make own-checks` | the project's own checks (scan shift, four-state reset, utilization, spares, decap, TopMetal2 spacing) |
 | `make check-model-arcs` | Liberty models against the block's own timing at the ports |
 | `make cell-breakdown` | cells by kind and logic by unit of the routed block (`CHECK_DB=` another database) |
-| `bash tb/run_mbist_faults.sh [NETLIST]` | MBIST with a read fault planted in each macro in turn |
+| `bash tb/run_mbist_faults.sh [NETLIST]` | MBIST with a read fault planted in each macro in turn, and STATUS polled at the end of a failing run |
 | `python3 flow/fit_wire_rc.py DEF SPEF` | fits wire capacitance per layer to a routed and extracted design (the source of the flow's wire estimates) |
 | `signoff run signoff/xtc.toml` | the project's sign-off (`--only GROUPS` while working) |
 | `bash .ci/run` | what CI runs on every landing |

@@ -48,11 +48,34 @@ exactly that macro's bit in `MBIST_FAIL0` and `MBIST_FAIL1` over the ring, and a
 run without a fault an empty map. `+mbist_fail=HEX` gives the bench the
 expected map.
 
-| Design | Macros flagged alone | Run without a fault |
-|---|---|---|
-| RTL of 07454ac (queue heads registered) | 13 of 13 | empty map |
-| Final netlist of the second pass (99e3aee) | 13 of 13 | empty map |
-| RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map |
+The script then runs `mbist_status` with the fault in TB0 and in DL. The ring
+node captures the fail map when its synchronized `mbist_done` rises, and this
+run checks that no read shows done without the fail bit of the run. It starts
+MBIST twelve times, each after both resets, because a ring reset alone captures
+the map again while the core still shows done. STATUS is read in back-to-back
+packets (one every three ring cycles) until three reads after the first one
+with done. The runs place the rising edge of `ring_clk` before the TEST write
+at four phases across one clk period, and start the polls 0, 1 or 2 ring cycles
+after the write. The whole path from the TEST write to the synchronized done is
+timed from ring clock edges, so a shift by any fraction of a ring cycle only
+moves the clk edges under it, by less than one clk period. At each phase the
+three first reads with done must fall in three consecutive ring cycles, so one
+read lands in each of the first three cycles after done crosses. The checks are
+these:
+
+* the first read with done shows the fail bit of the run, and so does every read after it,
+* running falls in the same read in which done rises, with no read showing neither in between,
+* `MBIST_FAIL0` and `MBIST_FAIL1` read exactly the planted bit after the run.
+
+`mbist_status` is not among the runs of `design.json`, because without a
+planted fault its fail bit stays 0.
+
+| Design | Macros flagged alone | Run without a fault | STATUS polls |
+|---|---|---|---|
+| RTL of 07454ac (queue heads registered) | 13 of 13 | empty map | not run |
+| Final netlist of the second pass (99e3aee) | 13 of 13 | empty map | not run |
+| RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map | not run |
+| RTL of ebe101c | 13 of 13 | empty map | fail, 4 of 12 runs read `01` in the first ring cycle with done, with either macro |
 
 ## Proof of the registered queue head
 
