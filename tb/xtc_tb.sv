@@ -1212,10 +1212,10 @@ module xtc_tb;
   endtask
 
   // One MBIST run for every ring clock phase and poll start. Both resets come
-  // before each run, because the fail map of a previous run would already
-  // show the fail bit. For each phase, the three poll starts must put the
-  // first read with done in three consecutive ring cycles, so some read
-  // lands in each of the first three ring cycles after done crosses.
+  // before each run, so that it begins with done low and an empty fail map.
+  // For each phase, the three poll starts must put the first read with done
+  // in three consecutive ring cycles, so some read lands in each of the first
+  // three ring cycles after done crosses.
   task automatic run_mbist_status();
     int         first_done [STATUS_OFFSETS];
     int         errors;

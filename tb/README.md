@@ -48,11 +48,11 @@ exactly that macro's bit in `MBIST_FAIL0` and `MBIST_FAIL1` over the ring, and a
 run without a fault an empty map. `+mbist_fail=HEX` gives the bench the
 expected map.
 
-The script then runs `mbist_status` with the fault in TB0 and in DL. The ring
-node captures the fail map when its synchronized `mbist_done` rises, and this
-run checks that no read shows done without the fail bit of the run. It starts
-MBIST twelve times, each after both resets, because a ring reset alone captures
-the map again while the core still shows done. STATUS is read in back-to-back
+The script then runs `mbist_status` with the fault in TB0 and in DL. STATUS and
+the fail map cross from the core to the ring node, and this run checks that no
+read shows done without the fail bit of the run, at every phase of the
+crossing. It starts MBIST twelve times, each after both resets, so that every
+run begins with done low and an empty fail map. STATUS is read in back-to-back
 packets (one every three ring cycles) until three reads after the first one
 with done. The runs place the rising edge of `ring_clk` before the TEST write
 at four phases across one clk period, and start the polls 0, 1 or 2 ring cycles
@@ -76,6 +76,7 @@ planted fault its fail bit stays 0.
 | Final netlist of the second pass (99e3aee) | 13 of 13 | empty map | not run |
 | RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map | not run |
 | RTL of ebe101c | 13 of 13 | empty map | fail, 4 of 12 runs read `01` in the first ring cycle with done, with either macro |
+| RTL of 000b7d8 (MBIST entry and STATUS crossing changed) | 13 of 13 | empty map | pass, first reads with done 200 to 202 ring cycles after the TEST write (201 to 203 at one phase) |
 
 ## Proof of the registered queue head
 
