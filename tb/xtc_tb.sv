@@ -1191,9 +1191,17 @@ module xtc_tb;
     finish_segment("after MBIST");
   endtask
 
-  task automatic full_rate_mbist(input int blocks_out);
+  // With read_lags set, the read port stops one sample short of a block
+  // boundary and is offered again only once MBIST runs, so the writer is
+  // ahead across the boundary and the alignment completes that block.
+  task automatic full_rate_mbist(input int blocks_out, input bit read_lags);
     feed(in_count, in_count);
     wait_outputs(blocks_out * BLOCK, $sformatf("segment %0d before MBIST", out_segment));
+    if (read_lags) begin
+      feed(in_count, (rd_pos / BLOCK + 1) * BLOCK - 1);
+      wait_accepted(rd_limit + 1, rd_limit, "read port held");
+      $display("MBIST requested with %0d writer and %0d read samples taken", wr_pos, rd_pos);
+    end
     run_mbist(1'b0, 1'b1);
     if (wr_pos >= in_count)
       fail($sformatf("case segment %0d ran out before MBIST stopped the ports", out_segment));
@@ -1202,10 +1210,10 @@ module xtc_tb;
   // The second MBIST drains blocks whose replica is no longer zero.
   task automatic run_mbist_full_rate();
     fast_step();
-    full_rate_mbist(FULL_RATE_FIRST);
+    full_rate_mbist(FULL_RATE_FIRST, 1'b0);
     input_segment(1);
     output_segment(1);
-    full_rate_mbist(FULL_RATE_SECOND);
+    full_rate_mbist(FULL_RATE_SECOND, 1'b1);
     input_segment(2);
     output_segment(2);
     finish_segment("after the second MBIST");

@@ -23,7 +23,7 @@ RTL, on the synthesized and final netlists, and for its mutants.
 | `mbist_align` | MBIST requested while the writer stream runs ahead, so the core must align the streams first |
 | `ring` | Register access, clamping, forwarding, packets cut short and back to back, the ring node on `clk` in test mode, and traffic with every pair on victim 0 |
 | `mbist_drain` | Three blocks taken straight after start-up and MBIST written right after the last sample time, so the later blocks are still in the core. Each must give its 32 outputs before the run, and the traffic after it starts again at block 0 |
-| `mbist_full_rate` | MBIST written with the inputs offered on every cycle, once after 3 and once after 10 output blocks. The streams must be left equal, and exactly the complete blocks taken must give their outputs before the run |
+| `mbist_full_rate` | MBIST written with the inputs offered on every cycle, once after 3 and once after 10 output blocks. Before the second, the read port stops one sample short of a block boundary until MBIST runs, so the alignment completes that block. The streams must be left equal, and exactly the complete blocks taken must give their outputs before the run |
 
 In these two runs the cycle at which MBIST stops the ports is set inside the
 core, so the bench counts the sample times taken on each port. When STATUS first shows
