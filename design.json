@@ -86,9 +86,7 @@
       "+test=max_step",
       "+test=settings",
       "+test=mbist_align",
-      "+test=ring",
-      "+test=mbist_drain",
-      "+test=mbist_full_rate"
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

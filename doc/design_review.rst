@@ -126,7 +126,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        counts are equal and then drops the partial block. After a core reset
        both sources must restart at the same sample time (interface
        specification).
-     - ``mbist_align``, ``mbist_drain``, ``mbist_full_rate``, ``core_reset``.
+     - ``mbist_align``, ``core_reset``.
    * - R3
      - Hold between core and ring registers in the scan capture cycle is never
        timed, because func treats the crossing as asynchronous and shift holds

@@ -310,34 +310,29 @@ def run_mbist_align(rng):
     first.extra(source, BLOCK)
     second = Segment(FAST)
     second.blocks(Crosstalk(rng), ALIGN_BLOCKS)
-    return [first, second]
+    return [first, second] + mbist_entry_segments(rng)
+
+
+# The bench stops each of the three segments that end in MBIST where MBIST
+# stops the ports, which the model cannot place, and checks the complete
+# blocks taken by then. The delay line holds eight blocks, so a full-rate
+# segment holds at least eight more than the blocks out when TEST is written
+# (3 and 10 in the bench).
+def mbist_entry_segments(rng):
+    drain = Segment(DEFAULTS)
+    drain.blocks(Crosstalk(rng), DRAIN_BLOCKS)
+    segments = [drain]
+    for count in (12, 20, 4):
+        segment = Segment(FAST)
+        segment.blocks(Crosstalk(rng), count)
+        segments.append(segment)
+    return segments
 
 
 def run_ring(rng):
     segment = Segment(dict(FAST, pair_map=pair_map_from_registers(RING_RUN_PAIRMAP)))
     segment.blocks(Crosstalk(rng, level=(30, 8)), 20)
     return [segment]
-
-
-def run_mbist_drain(rng):
-    first = Segment(DEFAULTS)
-    first.blocks(Crosstalk(rng), DRAIN_BLOCKS)
-    second = Segment(DEFAULTS)
-    second.blocks(Crosstalk(rng), 4)
-    return [first, second]
-
-
-# The bench stops each segment where MBIST stops the ports, which the model
-# cannot place, and checks the complete blocks taken by then. A segment must
-# therefore hold more blocks than the framer can take by that time, about
-# eight past the last block out when TEST is written (3 and 10 in the bench).
-def run_mbist_full_rate(rng):
-    segments = []
-    for count in (12, 20, 4):
-        segment = Segment(FAST)
-        segment.blocks(Crosstalk(rng), count)
-        segments.append(segment)
-    return segments
 
 
 def run_mbist_status(rng):
@@ -359,8 +354,6 @@ RUNS = [
     ("settings", run_settings),
     ("mbist_align", run_mbist_align),
     ("ring", run_ring),
-    ("mbist_drain", run_mbist_drain),
-    ("mbist_full_rate", run_mbist_full_rate),
     ("mbist_status", run_mbist_status),
 ]
 

@@ -39,7 +39,7 @@ mapfile -t runs < <(read_design plusargs)
 if [ ${#runs[@]} -eq 0 ]; then
   runs=()
   for test in workload full_scale stalls core_reset ring_reset both_resets mbist \
-              freeze_resets max_step settings mbist_align ring mbist_drain mbist_full_rate; do
+              freeze_resets max_step settings mbist_align ring; do
     runs+=("+test=$test")
   done
 fi

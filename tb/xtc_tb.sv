@@ -57,7 +57,7 @@ module xtc_tb;
   localparam int ALIGN_BLOCKS        = 14;
   localparam int DRAIN_BLOCKS        = 3;
 
-  // output blocks delivered when the full-rate run writes TEST
+  // output blocks delivered when TEST is written at full rate
   localparam int FULL_RATE_FIRST     = 3;
   localparam int FULL_RATE_SECOND    = 10;
 
@@ -1075,6 +1075,22 @@ module xtc_tb;
     finish_segment("after the settings changes");
   endtask
 
+  // With read_lags set, the read port stops one sample short of a block
+  // boundary and is offered again only once MBIST runs, so the writer is
+  // ahead across the boundary and the alignment completes that block.
+  task automatic full_rate_mbist(input int blocks_out, input bit read_lags);
+    feed(in_count, in_count);
+    wait_outputs(blocks_out * BLOCK, $sformatf("segment %0d before MBIST", out_segment));
+    if (read_lags) begin
+      feed(in_count, (rd_pos / BLOCK + 1) * BLOCK - 1);
+      wait_accepted(rd_limit + 1, rd_limit, "read port held");
+      $display("MBIST requested with %0d writer and %0d read samples taken", wr_pos, rd_pos);
+    end
+    run_mbist(1'b0, 1'b1);
+    if (wr_pos >= in_count)
+      fail($sformatf("case segment %0d ran out before MBIST stopped the ports", out_segment));
+  endtask
+
   task automatic run_mbist_align();
     int lead_limit;
     fast_step();
@@ -1094,6 +1110,26 @@ module xtc_tb;
     output_segment(1);
     in_hold = 1'b0;
     finish_segment("after MBIST");
+
+    // Three blocks offered from start-up on, and TEST written right after the
+    // last sample time is taken, so the later blocks are still in the core.
+    both_resets(2);
+    feed_blocks(DRAIN_BLOCKS);
+    wait_accepted(DRAIN_BLOCKS * BLOCK, DRAIN_BLOCKS * BLOCK, "before MBIST");
+    $display("MBIST requested with %0d sample times taken and %0d outputs delivered", wr_pos, out_pos);
+    run_mbist(1'b0, 1'b1);
+
+    // inputs on every cycle, then blocks whose replica is no longer zero
+    input_segment(3);
+    output_segment(3);
+    fast_step();
+    full_rate_mbist(FULL_RATE_FIRST, 1'b0);
+    input_segment(4);
+    output_segment(4);
+    full_rate_mbist(FULL_RATE_SECOND, 1'b1);
+    input_segment(5);
+    output_segment(5);
+    finish_segment("after the last MBIST");
   endtask
 
   task automatic run_ring();
@@ -1177,46 +1213,6 @@ module xtc_tb;
       fail($sformatf("STATUS %h in traffic", status));
     wait_outputs(out_count, "pair map with one victim");
     ring_check(REG_PAIRMAP1, RING_PAIRMAP1);
-  endtask
-
-  // Three blocks are taken before the first output, and TEST is written
-  // right after the last sample time is taken.
-  task automatic run_mbist_drain();
-    feed_blocks(DRAIN_BLOCKS);
-    wait_accepted(DRAIN_BLOCKS * BLOCK, DRAIN_BLOCKS * BLOCK, "before MBIST");
-    $display("MBIST requested with %0d sample times taken and %0d outputs delivered", wr_pos, out_pos);
-    run_mbist(1'b0, 1'b1);
-    input_segment(1);
-    output_segment(1);
-    finish_segment("after MBIST");
-  endtask
-
-  // With read_lags set, the read port stops one sample short of a block
-  // boundary and is offered again only once MBIST runs, so the writer is
-  // ahead across the boundary and the alignment completes that block.
-  task automatic full_rate_mbist(input int blocks_out, input bit read_lags);
-    feed(in_count, in_count);
-    wait_outputs(blocks_out * BLOCK, $sformatf("segment %0d before MBIST", out_segment));
-    if (read_lags) begin
-      feed(in_count, (rd_pos / BLOCK + 1) * BLOCK - 1);
-      wait_accepted(rd_limit + 1, rd_limit, "read port held");
-      $display("MBIST requested with %0d writer and %0d read samples taken", wr_pos, rd_pos);
-    end
-    run_mbist(1'b0, 1'b1);
-    if (wr_pos >= in_count)
-      fail($sformatf("case segment %0d ran out before MBIST stopped the ports", out_segment));
-  endtask
-
-  // The second MBIST drains blocks whose replica is no longer zero.
-  task automatic run_mbist_full_rate();
-    fast_step();
-    full_rate_mbist(FULL_RATE_FIRST, 1'b0);
-    input_segment(1);
-    output_segment(1);
-    full_rate_mbist(FULL_RATE_SECOND, 1'b1);
-    input_segment(2);
-    output_segment(2);
-    finish_segment("after the second MBIST");
   endtask
 
   // One MBIST run for every ring clock phase and poll start. Both resets come
@@ -1376,8 +1372,6 @@ module xtc_tb;
       "settings":      run_settings();
       "mbist_align":   run_mbist_align();
       "ring":          run_ring();
-      "mbist_drain":   run_mbist_drain();
-      "mbist_full_rate": run_mbist_full_rate();
       "mbist_status":  run_mbist_status();
       default:         fail("unknown test");
     endcase

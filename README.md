@@ -243,7 +243,7 @@ timing models and the open items.
 
 | Command | What it does |
 |---|---|
-| `make test` | builds the testbench with Verilator and runs its fourteen runs; ends with `N passed, N failed` |
+| `make test` | builds the testbench with Verilator and runs its twelve runs; ends with `N passed, N failed` |
 | `make proof` | SBY proof that the subtractor's registered queue heads equal the selected ones (about 80 s) |
 | `python3 model/test_model.py` | checks of the reference model (add `--long`, `--adapt N`, `--tail N` for the long runs) |
 | `make` | synthesis, floorplan, scan replacement, grid, global placement, scan stitching, spares and detailed placement into `build/flow/` |

@@ -3,8 +3,9 @@
 `xtc_tb.sv` drives the block only through its ports and checks every corrected
 sample against the case files in `tests/cases/`, which `model/gen_cases.py`
 writes from the bit-exact model. `make test` builds it with Verilator and runs
-the fourteen runs of `design.json`. `signoff` runs the same fourteen on the
-RTL, on the synthesized and final netlists, and for its mutants.
+the twelve runs of `design.json`. `signoff` runs the same twelve on the RTL, on
+the synthesized and final netlists, and for its mutants. Twelve is the most
+that `signoff` takes, so further cases join the run they are closest to.
 
 ## Runs
 
@@ -20,16 +21,16 @@ RTL, on the synthesized and final netlists, and for its mutants.
 | `freeze_resets` | Freeze on, a core reset that keeps it and a ring reset that clears it |
 | `max_step` | Step 22, the smallest, with all six pairs on victim 1 under constant and period-4 writers |
 | `settings` | Step, pair map and freeze changed at block boundaries |
-| `mbist_align` | MBIST requested while the writer stream runs ahead, so the core must align the streams first |
+| `mbist_align` | MBIST requested while the writer stream runs ahead, so the core must align the streams first. Then, after both resets, three blocks offered from start-up on with TEST written right after the last sample time, and TEST written with the inputs offered on every cycle after 3 and after 10 output blocks. Before the last, the read port stops one sample short of a block boundary until MBIST runs, so the alignment completes that block. Every complete block taken must give its outputs before MBIST, and nothing more |
 | `ring` | Register access, clamping, forwarding, packets cut short and back to back, the ring node on `clk` in test mode, and traffic with every pair on victim 0 |
-| `mbist_drain` | Three blocks taken straight after start-up and MBIST written right after the last sample time, so the later blocks are still in the core. Each must give its 32 outputs before the run, and the traffic after it starts again at block 0 |
-| `mbist_full_rate` | MBIST written with the inputs offered on every cycle, once after 3 and once after 10 output blocks. Before the second, the read port stops one sample short of a block boundary until MBIST runs, so the alignment completes that block. The streams must be left equal, and exactly the complete blocks taken must give their outputs before the run |
 
-In these two runs the cycle at which MBIST stops the ports is set inside the
-core, so the bench counts the sample times taken on each port. When STATUS first shows
-`mbist_running`, each port is offered only up to the count that the other has
-reached, and the outputs are checked up to the last complete block of that
-count. The case files therefore hold more blocks than are ever taken.
+In the later MBIST cases of `mbist_align` the cycle at which MBIST stops the
+ports is set inside the core, so the bench counts the sample times taken on
+each port. When STATUS first shows `mbist_running`, each port is offered only
+up to the count that the other has reached. At done both counts must be equal,
+and the outputs must have reached exactly the last complete block of that
+count. The case segments therefore hold more blocks than are ever taken, and
+the traffic after each MBIST is checked from block 0 against its own segment.
 
 Every run also checks, on every cycle, that `pt_out` is `pt_in` one cycle
 later, that a stalled output holds, and that the ports stay quiet in a core
