@@ -7,7 +7,8 @@ against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
 found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
 sixth L23 to L26, the seventh L27, the eighth L28, the ninth L29 to L32,
-the tenth L33 and L34 and the eleventh L35 to L39. Each row gives the
+the tenth L33 and L34, the eleventh L35 to L39, and reading the MBIST
+entry and the status crossing of the signed-off block L40 and L41. Each row gives the
 failing case, its severity, what we changed (or why nothing), and the test
 or run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -631,3 +632,30 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
        any cell does not face its row (a9514ea). That check finds the cell in
        the database of a8ca69c and none before the ECO.
      - Record *ECO in sign-off's views*: the grid check passes.
+   * - L40
+     - MBIST entry dropped complete blocks. With three blocks taken before
+       any output and TEST written after the 96th sample time, only block 0
+       came out. A taken start held back every block not yet started, the
+       drain looked only at the blocks in flight, and the ports kept
+       accepting, so the alignment's discard and start-up cleared the
+       complete blocks that the framer still held.
+     - high
+     - The start ends normal acceptance at once and aligns the ports, the
+       engine keeps starting complete blocks until the framer has settled
+       (equal counts, every held item taken, nothing left to frame), and
+       only then does the pipeline drain and MBIST start.
+     - ``mbist_align``: three blocks taken from start-up with TEST written
+       after the last, then TEST at full rate after 3 and after 10 output
+       blocks, the last with a block that the alignment completes. It fails
+       on the RTL of ebe101c.
+   * - L41
+     - The first STATUS read with ``mbist_done`` set after a failing run
+       showed no fail (0x01, then 0x03), because the fail map loaded one
+       ring cycle after the synchronized done. Running and done, which
+       change on one core edge, could also read neither for a ring cycle.
+     - medium
+     - The ring node shows a new status only after two equal ring cycles
+       out of its synchronizers, and takes the fail map at that edge.
+     - ``mbist_status`` in ``tb/run_mbist_faults.sh``: STATUS polled back to
+       back at the end of a failing run, at four phases of the ring clock and
+       three poll offsets. It fails on the RTL of ebe101c.

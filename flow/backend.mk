@@ -113,8 +113,8 @@ $(HANDOFF)/port_clocks.rst: flow/port_clocks.tcl flow/port_registers.tcl flow/co
 	$(OPENROAD) flow/port_clocks.tcl 2>&1 | tee $(BUILD)/port_clocks.log; test $${PIPESTATUS[0]} -eq 0
 
 # The whole sign-off from a clean checkout: the layout to the filled GDS and the hand-off views, the
-# sign-off command on every group, then our own checks and their planted faults, and the timing with
-# the fill extracted. Every part runs, and the target fails if any of them failed.
+# sign-off command on every group, then our own checks and their planted faults, the timing with the
+# fill extracted and the MBIST fault runs. Every part runs, and the target fails if any of them failed.
 signoff: handoff
 	@failed=""; \
 	signoff run signoff/xtc.toml -j $(NUM_THREADS) --out build/signoff/full || failed="$$failed signoff"; \
@@ -123,7 +123,14 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-model-arcs || failed="$$failed model-arcs"; \
 	$(MAKE) --no-print-directory handoff-check-faults || failed="$$failed handoff-check-faults"; \
 	$(MAKE) --no-print-directory fill-timing || failed="$$failed fill-timing"; \
+	$(MAKE) --no-print-directory mbist-faults || failed="$$failed mbist-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# MBIST with a planted read fault in each macro, and STATUS polled at the end of a failing run, on
+# the RTL and on the final netlist
+.PHONY: mbist-faults
+mbist-faults: $(BUILD)/final.v
+	bash tb/run_mbist_faults.sh $(BUILD)/final.v
 
 # Timing with the density fill in the extraction, since sign-off extracts before fill. Each mode and
 # extraction is timed in a session of its own, six side by side on one thread each.
