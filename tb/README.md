@@ -103,13 +103,13 @@ of `mutants.csv`.
 | 0 | `xtc_bin_lane.sv:191`, lane 1: `!step_end` inverted in the token request | With all three result slots reserved, the lane holds back the first token of the next step instead of its last one. A slot is reserved only by the last token of a step, so no slot is ever overrun. Every value is unchanged, and only the cycles of outputs after a settings drain move, which no port rule fixes. |
 | 6 | `xtc_bin_frontend.sv:246`: the last bin of an update pass taken at index 33 instead of 32 | An update pass reads the F output in the order w0, w31, w1, w30 and so on, so indices 31 and 32 both read word 16 of the same bank. At index 32 the previous word is therefore that same word, and the branch that the change falls into selects the same operands. The F banks are not written during the read. |
 | 11 | `xtc_bin_processor.sv:218`: SE read on every cycle of a replica command | Lane 0 takes its SE data exactly three cycles after its own grant, and nothing else reads SE during a replica, so the extra reads reach the capture register only in cycles where it is not used. The command is never a replica while MBIST runs or starts. |
-| 95 | `xtc_ring_node.sv:241`: `mbist_pending` without reset | The ring clock runs during a ring reset, and in reset the node is idle with a transfer pending, so its first reset cycle loads the transfer register and clears `mbist_pending`. The first load after the release overwrites that register before any request rises. The `ring_reset` run checks that a start pending at a ring reset is lost. |
-| 100 | `xtc_sequencer.sv:478`: `bp_front` loaded on every cycle | `front_valid` changes only when the engine starts a period. With a front block the engine cannot start the next period before the bin processor has passed its replica step, and in a drain `front_valid` stays zero until the bin processor is done. The replica step therefore always sees the value loaded at the start of its period. |
+| 95 | `xtc_ring_node.sv:242`: `mbist_pending` without reset | The ring clock runs during a ring reset, and in reset the node is idle with a transfer pending, so its first reset cycle loads the transfer register and clears `mbist_pending`. The first load after the release overwrites that register before any request rises. The `ring_reset` run checks that a start pending at a ring reset is lost. |
+| 100 | `xtc_sequencer.sv:480`: `bp_front` loaded on every cycle | `front_valid` changes only when the engine starts a period. With a front block the engine cannot start the next period before the bin processor has passed its replica step, and in a drain `front_valid` stays zero until the bin processor is done. The replica step therefore always sees the value loaded at the start of its period. |
 | 102 | `xtc_mbist.sv:126`: BIST read enable inverted | BIST reads neither capture nor compare, so the fail map stays empty whatever the macros hold. Only a defective macro shows it, and the bench has none. `tb/run_mbist_faults.sh` plants one and fails on this change. |
 | 108 | `xtc_aux_arbiter.sv:104`: bit 73 of queue 0's head entry stuck at 1 | Bit 73 is the request's `write` field, and queue 0 belongs to the framer, which only writes (`aux_req.write` is tied to 1). Every load gives the bit 1, and before the first load the entry is not valid, so the change is equivalent. Synthesis replaces the bit by that constant too (`[[retimed]]` in `signoff/xtc.toml`). |
-| 110 | `xtc_sequencer.sv:367`: a group issued when neither transform is needed | The empty group retires as soon as the engine pipeline is empty, a few cycles later than a skip, and only in periods without a block (start-up and drains). Values are unchanged, and in the `workload`, `settings`, `mbist_align`, `ring_reset`, `core_reset` and `stalls` runs every output leaves on the same cycle as without the change. This was measured, not proved, and before the MBIST entry cases joined `mbist_align`. |
+| 110 | `xtc_sequencer.sv:369`: a group issued when neither transform is needed | The empty group retires as soon as the engine pipeline is empty, a few cycles later than a skip, and only in periods without a block (start-up and drains). Values are unchanged, and in the `workload`, `settings`, `mbist_align`, `ring_reset`, `core_reset` and `stalls` runs every output leaves on the same cycle as without the change. This was measured, not proved, and before the MBIST entry cases joined `mbist_align`. |
 
 Mutant 29 (`xtc_clock_mux.sv:9`, the test-mode select stuck at 0) is caught
 by the `ring` run, which stops `ring_clk` in test mode and expects the node to
-answer on `clk`. Mutant 107 (`xtc_sequencer.sv:153`, a set arriving during the
-weight clear dropped) is caught by the start-up bound above.
+answer on `clk`. Mutant 107 (`xtc_sequencer.sv:155`, a set arriving during the
+weight clear dropped) is caught by the `mbist` run.
