@@ -107,7 +107,7 @@ of `mutants.csv`.
 | 100 | `xtc_sequencer.sv:480`: `bp_front` loaded on every cycle | `front_valid` changes only when the engine starts a period. With a front block the engine cannot start the next period before the bin processor has passed its replica step, and in a drain `front_valid` stays zero until the bin processor is done. The replica step therefore always sees the value loaded at the start of its period. |
 | 102 | `xtc_mbist.sv:126`: BIST read enable inverted | BIST reads neither capture nor compare, so the fail map stays empty whatever the macros hold. Only a defective macro shows it, and the bench has none. `tb/run_mbist_faults.sh` plants one and fails on this change. |
 | 108 | `xtc_aux_arbiter.sv:104`: bit 73 of queue 0's head entry stuck at 1 | Bit 73 is the request's `write` field, and queue 0 belongs to the framer, which only writes (`aux_req.write` is tied to 1). Every load gives the bit 1, and before the first load the entry is not valid, so the change is equivalent. Synthesis replaces the bit by that constant too (`[[retimed]]` in `signoff/xtc.toml`). |
-| 110 | `xtc_sequencer.sv:369`: a group issued when neither transform is needed | The empty group retires as soon as the engine pipeline is empty, a few cycles later than a skip, and only in periods without a block (start-up and drains). Values are unchanged, and in the `workload`, `settings`, `mbist_align`, `ring_reset`, `core_reset` and `stalls` runs every output leaves on the same cycle as without the change. This was measured, not proved, and before the MBIST entry cases joined `mbist_align`. |
+| 110 | `xtc_sequencer.sv:369`: a group issued when neither transform is needed | The empty group retires as soon as the engine pipeline is empty, a few cycles later than a skip, and only in periods without a block (start-up and drains). Values are unchanged, and in all twelve runs every output leaves on the same cycle as without the change (RTL of 4a0ea0f, the MBIST entry cases of `mbist_align` included). This was measured, not proved. |
 
 Mutant 29 (`xtc_clock_mux.sv:9`, the test-mode select stuck at 0) is caught
 by the `ring` run, which stops `ring_clk` in test mode and expects the node to
