@@ -871,3 +871,13 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 0 antenna nets
      - 65,127, 1,116,694
      - ``021_signoff_from_clean_checkout.rst``
+   * - new-RTL run (MBIST entry and status crossing, L40 and L41)
+     - 000b7d8
+     - detailed routing (0 violations after 33 iterations), then stopped in the antenna stage
+     - -0.439 (global route, after repair)
+     - -3.30
+     - +0.037
+     - 0
+     - 0 router violations; no sign-off
+     - 65,165, 1,122,388 (global route)
+     - ``022_mbist_entry_and_status.rst``

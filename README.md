@@ -20,8 +20,21 @@ route (written by the global route stage with `flow/congestion_map.py`); its
 signal layers are Metal2 to Metal5, so its percentages do not compare with
 the maps of earlier passes, which counted Metal1 too.
 
-The block is **signed off**. `make signoff` from a clean checkout of
-8243958 (`NUM_THREADS=8`) rebuilt it from synthesis through routing, the ECO,
+The layout of release 1.1 (8243958) is **signed off**, but the RTL has
+changed since and its layout is **not**. Two faults of that RTL were fixed in
+000b7d8: MBIST entry dropped complete blocks that the framer still held, and
+the first STATUS read with `mbist_done` after a failing run showed no fail
+(design review L40 and L41, record *MBIST entry and status crossing*). The
+bench shows both on the old RTL and passes on the new one. A layout run of
+the new RTL (`make signoff` from a fresh clone of 000b7d8, `NUM_THREADS=8`)
+got through placement, the clock tree, global routing and detailed routing
+(zero violations after 33 iterations and 12,246 s) and was in its antenna stage when the
+work stopped, so the current RTL has no signed-off layout, views or release
+yet (`signoff/pending`). The
+views in `views/` and every layout figure below are of release 1.1.
+
+For release 1.1, `make signoff` from a clean checkout of
+8243958 (`NUM_THREADS=8`) rebuilt the block from synthesis through routing, the ECO,
 fill and the hand-off views in 107 minutes, and `signoff run` on the result
 ended in SIGNOFF PASS with 32 checks passed, the lock and record checks among
 them, and none open. Our own checks, their planted faults and the model arc
@@ -73,14 +86,19 @@ the scripts of a9514ea from the ECO through the hand-off views
 (`NUM_THREADS=8`) and `signoff run signoff/xtc.toml -j 12 --record` with the
 views of 31ac2a1. "Clean-checkout run" is `make signoff` from a fresh clone
 of 8243958 with an empty build folder (`NUM_THREADS=8`), whose final DEF,
-stage reports and sign-off figures equal the signed-off run's.
+stage reports and sign-off figures equal the signed-off run's. "Current
+RTL" is the RTL of 000b7d8 with the bench of 4a0ea0f, and "new-RTL run" is
+`make signoff` from a fresh clone of 000b7d8 with an empty build folder
+(`NUM_THREADS=8`), stopped in detailed routing. Every other row is of the
+layout of release 1.1 and its RTL.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, cycles per 32-sample block | at most 1,280 | 1,198 | bench `workload` (`FIGURE block_cycles`) | 92d3ad3 |
-| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 | `make test`, `signoff --only bench` in CI | 5863516 |
-| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches | sign-off `coverage` in CI | 5863516 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control (survivors explained in `tb/README.md`) | sign-off `mutants`, clean-checkout run (and in CI) | 8243958 |
+| Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 on the current RTL, `mbist_align` with the MBIST entry cases among them | `make test`, `signoff --only bench` | 4a0ea0f |
+| Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches on the current RTL | sign-off `coverage` | 4a0ea0f |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control on the current RTL, the same seven survivors as release 1.1 (explained in `tb/README.md`) | sign-off `mutants` | 4a0ea0f |
+| Layout of the current RTL | SIGNOFF PASS | not reached: global route overflow 0 and setup -0.439 ns (TNS -3.30) after its repair, 0 router violations after 33 iterations, stopped in the antenna stage | new-RTL run | 000b7d8 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, clean-checkout run; `make global_route`, eleventh pass | 8243958, 017ff1e |
@@ -104,6 +122,7 @@ stage reports and sign-off figures equal the signed-off run's.
 | Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 6,096 arcs of the `func` and `shift` models, setup and hold within 0.01 ps, outputs up to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, clean-checkout run | 8243958 |
 | LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, clean-checkout run | 8243958 |
 | MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the final netlist (the signed-off run's, equal to the clean-checkout run's) | `tb/run_mbist_faults.sh` on `final.v` | 5ec6c10 |
+| MBIST with a read fault, current RTL; STATUS at the end of a failing run | each macro alone; done shown with its fail bit | 13 of 13, and STATUS right at every phase of `mbist_status` (TB0 and DL) | `tb/run_mbist_faults.sh` on the RTL | 4a0ea0f |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
 the repository.
@@ -111,57 +130,37 @@ the repository.
 ## What is closed and what is open
 
 Closed: the specification with its floorplan, clocking and corrected size, the
-interface description, the design review table (L1 to L15 from the second
-pass, L16 to L18 from the fourth, L19 to L22 from the fifth, L23 to L26 from
-the sixth, L27 from the seventh, L28 from the eighth, L29 to L32 from the
-ninth, L33 and L34 from the tenth, L35 to L39 from the eleventh), the bit-exact model and its tests, the full
-RTL at size, frozen at 92d3ad3 with its outline and changed since only in the
-separator's adders (L19) and the subtractor's queue heads (L22, proven equal
-by `make proof`), the self-checking testbench (bench, coverage and mutants
-pass in `signoff`), constraints for `func`, `mbist` and `shift`, and the flow
-from synthesis to a filled GDS. The third pass gave the flow unit fences by
-band, band buffers for nets that still cross a macro row, a clock tree built
-band by band with entry buffers on both clocks, the ring node gathered at its
-pins, lock-up latches between the clock trees, shared tie cells, read capture
-registers at the spine end of the banks, antenna repair on routed wires, an
-ECO stage in the chain (its extraction in a session of its own), fill kept
-away from signal wires, and the hand-off views with their own checks. The
-fourth pass derates Metal2 and Metal4 by 0.3 and 0 at global routing, repairs
-once and routes again from scratch, and repairs antennas with diodes before
-another new route (L16). The fifth pass gives channel B room and fences the
-spine units (L21), and strips rebuffer chains after every setup repair (L20).
-The sixth legalizes the global route's repair in its own stage (L23) and frees
-the weight banks' write data registers (L24). Synthesis now maps for delay
-(L25), and the mirrored 118.78 um macros stand on the track grid (L26); the
-seventh pass's route found no pin off the grid. The router writes a violation
-report every fourth iteration, and the ECO repairs in each mode in turn. The
-eighth pass gives no band buffer to a channel point beside the spine and keeps
-the power grid's via stacks to two cuts a level (L27), and its router reached
-zero violations. The ninth repairs antennas again on the final global routes
-(L28). Routing and its antenna rounds are separate stages, and the ECO locks
-the cells that its repair leaves unchanged while it legalizes. The ninth
-pass's routed wires passed routing, DRC, LVS, clocks, IR drop and the own
-checks at sign-off. Since then a synchronizer's second stage follows its
-first on the scan chains (L29), synthesis keeps registers that hold equal
-values apart (L30), the ECO routes nets with partial parasitics again (L31),
-and keep-outs stand at the banks' pin corners (L32, still open). Since the
-tenth pass a cell whose neighbours lie in two bands joins the spine (L33),
-signal wires run on Metal2 to Metal5 with Metal1 for the pins (L34), the
-ECO's antennas are repaired in a session of their own after its last round
-(L35), its router runs with Metal4 obstructions over the macros, and it
-moves late port registers up their clock trees (L36). The decap check no
-longer counts the sites under the keep-outs as free row area. The ECO now
-times against sign-off's cell library, grows a cell only where its row has
-room within 5 um, puts back any cell moved further (with its orientation),
-sizes drivers over their capacitance limit on the extracted loads and has no
-other electrical repair (L37 to L39), and the eleventh pass signed off with
-it. `make signoff` from a clean checkout rebuilds that layout and passes
-(record *Sign-off from a clean checkout*). The hand-off views now include
-`shift` timing models, and `make fill-timing` measures the timing with the
-fill extracted (record *Metal fill in timing*). `signoff/pending` is empty.
+interface description, the design review table (DR1 to DR12, R1 to R4, W1 to
+W3 and L1 to L41), the bit-exact model and its tests, the full RTL at size,
+the self-checking testbench (bench, coverage and mutants pass in `signoff`),
+constraints for `func`, `mbist` and `shift`, the flow from synthesis to a
+filled GDS and the hand-off views with their own checks. The RTL was frozen
+with its outline at 92d3ad3 and has changed since in the separator's adders
+(L19), the subtractor's queue heads (L22, proven equal by `make proof`), and
+the MBIST entry and the status crossing to the ring node (L40 and L41).
+
+The flow fences the units by band, builds the clock tree band by band with the
+macro clock pins ahead of the registers around them, stitches the scan chains
+by placement with lock-up latches between the two trees, places spare groups,
+decap and filler, routes signals on Metal2 to Metal5 with Metal1 for the pins,
+repairs antennas with diodes before and after detailed routing, closes the
+last timing misses with a scripted ECO that times in sign-off's own views, and
+fills every layer to its density rules. `make signoff` from a clean checkout
+of 8243958 rebuilt the layout of release 1.1 and passed. The layout of the
+current RTL is open, with its row in `signoff/pending`.
 
 Open, with their figures:
 
+- The layout of the current RTL (L40, L41). The new-RTL run placed 65,165
+  cells at the global route with no overflow and -0.439 ns of setup after
+  the global route's repair (the signed-off layout had -0.272 ns there and
+  closed in its ECO). Its detailed router needed 33 iterations and 12,246 s
+  at 8 threads to reach zero violations (release 1.1's layout: 13 and 3,153
+  s), with the last violations in one spot of the spine near (1,100, 610)
+  um, on Metal2 between nets of butterfly 0, the corner of the L32 tail.
+  The run was then in its antenna stage when the work stopped, and sign-off has not run
+  on it, so `views/` still holds the views of release 1.1, which the
+  `rebuilt` check will not accept for a new layout.
 - Metal fill in timing: sign-off and the Liberty models exclude the fill.
   Extracted with the fill as grounded metal, which overstates its load,
   setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
@@ -218,7 +217,9 @@ note says that the kit's extra rules were not run, as for every release of
 over 10,000 cells (590 rules ran); the clean-checkout run's own sign-off ran
 all 862 with density and found no fault.
 Release 1.0's release run also passed (31 checks, no lock beside it). Later
-commits change documents only.
+commits change the RTL (L40 and L41), the bench and the documents, and no
+release has been made of them, because their layout is not finished. A chip
+that needs the fixed MBIST entry and status must wait for the next release.
 
 `make handoff` builds the release's views into `build/flow/handoff/`, and
 `make signoff` builds them and runs every check:
@@ -249,13 +250,13 @@ timing models and the open items.
 | `make` | synthesis, floorplan, scan replacement, grid, global placement, scan stitching, spares and detailed placement into `build/flow/` |
 | `make cts`, `make global_route`, `make route`, `make detail_route`, `make eco`, `make gds` | the back-end stages, each from the checkpoint before it (`make route` stops before the antenna stage; `DETAIL_ROUTE_ITERATIONS=N` bounds the router) |
 | `make handoff` | GDS, LEF abstract read back against the database, a `func` and a `shift` Liberty model and the SPEF for each corner, netlists, SDC, and the pin and port clock tables, in `build/flow/handoff/` |
-| `make signoff` | everything from a clean checkout to the hand-off views, then `signoff run`, the own checks, the model arc check, their planted faults and `make fill-timing` |
+| `make signoff` | everything from a clean checkout to the hand-off views, then `signoff run`, the own checks, the model arc check, their planted faults, `make fill-timing` and `make mbist-faults` |
 | `make fill-timing` | the finished block extracted again with its GDS fill as ground wires, and the slack of every mode with and without it (`build/flow/fill_timing.rpt`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, utilization, spares, decap, TopMetal2 spacing) |
 | `make check-model-arcs` | Liberty models against the block's own timing at the ports |
 | `make cell-breakdown` | cells by kind and logic by unit of the routed block (`CHECK_DB=` another database) |
-| `bash tb/run_mbist_faults.sh [NETLIST]` | MBIST with a read fault planted in each macro in turn, and STATUS polled at the end of a failing run |
+| `make mbist-faults` | `tb/run_mbist_faults.sh` on the RTL and the final netlist: MBIST with a read fault planted in each macro in turn, and STATUS polled at the end of a failing run |
 | `python3 flow/fit_wire_rc.py DEF SPEF` | fits wire capacitance per layer to a routed and extracted design (the source of the flow's wire estimates) |
 | `signoff run signoff/xtc.toml` | the project's sign-off (`--only GROUPS` while working) |
 | `bash .ci/run` | what CI runs on every landing |
