@@ -97,9 +97,15 @@ From iteration 15 on, the last violations sat in one spot of the spine near
 (1,100, 610) um, shorts on Metal2 between nets of butterfly 0 (``_14914_``,
 ``_29784_``, ``_15270_`` and their neighbours), the corner where the L32 tail
 gathers, and each iteration ran on one or two threads. The route reached
-zero in its 33rd iteration, after 12,246 s against 3,153 s for release 1.1. The run
-was then in its antenna stage when the work stopped, so the new RTL has no signed-off
-layout, views or release.
+zero in its 33rd iteration, after 12,246 s against 3,153 s for release 1.1.
+
+The antenna stage found 74 nets over the antenna ratio on the routed wires
+(release 1.1: 64), inserted 99 diodes and routed again. That route fell from
+4,459 violations to 41 in three iterations and was at 34 in its fourth when
+the work stopped. So the new RTL has no ECO, fill, views, signed-off layout
+or release yet. By the stage times of release 1.1's run (record *Sign-off
+from a clean checkout*), the ECO, finishing, views, sign-off and our own
+checks take about another 70 minutes after the antenna stage.
 
 What was not run
 ----------------

@@ -27,11 +27,11 @@ the first STATUS read with `mbist_done` after a failing run showed no fail
 (design review L40 and L41, record *MBIST entry and status crossing*). The
 bench shows both on the old RTL and passes on the new one. A layout run of
 the new RTL (`make signoff` from a fresh clone of 000b7d8, `NUM_THREADS=8`)
-got through placement, the clock tree, global routing and detailed routing
-(zero violations after 33 iterations and 12,246 s) and was in its antenna stage when the
-work stopped, so the current RTL has no signed-off layout, views or release
-yet (`signoff/pending`). The
-views in `views/` and every layout figure below are of release 1.1.
+got through placement, the clock tree, global routing and detailed routing,
+whose router needed 33 iterations and 12,246 s to reach zero violations. It
+was in its antenna stage when the work stopped, so the current RTL has no
+signed-off layout, views or release yet (`signoff/pending`). The views in
+`views/` and every layout figure below are of release 1.1.
 
 For release 1.1, `make signoff` from a clean checkout of
 8243958 (`NUM_THREADS=8`) rebuilt the block from synthesis through routing, the ECO,
@@ -158,9 +158,12 @@ Open, with their figures:
   at 8 threads to reach zero violations (release 1.1's layout: 13 and 3,153
   s), with the last violations in one spot of the spine near (1,100, 610)
   um, on Metal2 between nets of butterfly 0, the corner of the L32 tail.
-  The run was then in its antenna stage when the work stopped, and sign-off has not run
-  on it, so `views/` still holds the views of release 1.1, which the
-  `rebuilt` check will not accept for a new layout.
+  Its antenna stage found 74 nets over the ratio, inserted 99 diodes and
+  was routing again (34 violations) when the work stopped. The ECO, fill,
+  views and sign-off have not run on it, so `views/` still holds the views
+  of release 1.1, which the `rebuilt` check will not accept for a new
+  layout. The next run is `make signoff` from a clean checkout, about five
+  hours at this router's pace.
 - Metal fill in timing: sign-off and the Liberty models exclude the fill.
   Extracted with the fill as grounded metal, which overstates its load,
   setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
