@@ -48,6 +48,16 @@ if [ -n "$netlist" ]; then
   targets+=(netlist)
 fi
 
+# One run with a fault in one macro. It passes when the bench passes and planted exactly one fault.
+# Arguments: target, test, macro index, log file.
+planted_run() {
+  local log=$4
+  timeout 900 "$build/$1/obj/bench" "+test=$2" +period_ns=7.52 "+sram_fault=${macros[$3]}" \
+    "+mbist_fail=$(printf '%04x' $((1 << $3)))" > "$log" 2>&1
+  planted=$(grep -c "^planted fault" "$log")
+  [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && [ "$planted" -eq 1 ]
+}
+
 # runs
 # Each run must read back exactly its own bit, and a run without a fault an empty map.
 summary=""
@@ -56,10 +66,7 @@ for target in "${targets[@]}"; do
   for index in "${!macros[@]}"; do
     macro=${macros[$index]}
     log="$build/$target/$macro.log"
-    timeout 900 "$build/$target/obj/bench" +test=mbist +period_ns=7.52 "+sram_fault=$macro" \
-      "+mbist_fail=$(printf '%04x' $((1 << index)))" > "$log" 2>&1
-    planted=$(grep -c "^planted fault" "$log")
-    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && [ "$planted" -eq 1 ]; then
+    if planted_run "$target" mbist "$index" "$log"; then
       flagged=$((flagged + 1))
       printf '%-8s %-6s bit %2d flagged alone\n' "$target" "$macro" "$index"
     else
@@ -78,10 +85,7 @@ for target in "${targets[@]}"; do
   for index in "${status_bits[@]}"; do
     macro=${macros[$index]}
     log="$build/$target/status_$macro.log"
-    timeout 900 "$build/$target/obj/bench" +test=mbist_status +period_ns=7.52 "+sram_fault=$macro" \
-      "+mbist_fail=$(printf '%04x' $((1 << index)))" > "$log" 2>&1
-    planted=$(grep -c "^planted fault" "$log")
-    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && [ "$planted" -eq 1 ]; then
+    if planted_run "$target" mbist_status "$index" "$log"; then
       right=$((right + 1))
       printf '%-8s %-6s STATUS right at every phase\n' "$target" "$macro"
     else
