@@ -70,22 +70,21 @@ Layout run
 
 ``make signoff`` ran from a fresh clone of 000b7d8 with an empty build folder
 (``NUM_THREADS=8``), beside the lock folder. The RTL change is small
-(synthesis maps 50,449 cells against 50,521 for release 1.1), but the
-placement moves as a whole, and the run went differently from release 1.1's
-in every stage after it:
+(synthesis maps 50,449 cells against 50,521 for release 1.1), but every
+stage from placement on works on a different netlist, and the run compares
+with release 1.1's as follows:
 
-==============================  ======================  ======================
-Stage                           Release 1.1 (8243958)   New RTL (000b7d8)
-==============================  ======================  ======================
-synthesis to detailed placement 666 s                   837 s
-clock tree, ``func`` setup      not kept                +0.008 ns
-global route, cells             65,040                  65,165
-global route, setup after       -0.272 ns (TNS -1.20)   -0.439 ns (TNS -3.30)
-repair
-global route overflow           0                       0
-detailed route                  0 after iteration 13,   0 after 33 iterations,
-                                3,153 s                 12,246 s
-==============================  ======================  ======================
+================================  ======================  ======================
+Stage                             Release 1.1 (8243958)   New RTL (000b7d8)
+================================  ======================  ======================
+synthesis to detailed placement   666 s                   837 s
+clock tree, ``func`` setup        not kept                +0.008 ns
+global route, cells               65,040                  65,165
+global route repair, setup        -0.272 ns (TNS -1.20)   -0.439 ns (TNS -3.30)
+global route overflow             0                       0
+detailed route                    0 after iteration 13,   0 after 33 iterations,
+                                  3,153 s                 12,246 s
+================================  ======================  ======================
 
 The router's trajectory, violations after each iteration::
 
@@ -101,16 +100,19 @@ zero in its 33rd iteration, after 12,246 s against 3,153 s for release 1.1.
 
 The antenna stage found 74 nets over the antenna ratio on the routed wires
 (release 1.1: 64), inserted 99 diodes and routed again. That route fell from
-4,459 violations to 41 in three iterations and was at 34 in its fourth when
-the work stopped. So the new RTL has no ECO, fill, views, signed-off layout
-or release yet. By the stage times of release 1.1's run (record *Sign-off
+4,459 violations to 41 in three iterations, then slowly to zero, and the
+stage ended with no violation and no antenna net after 5,677 s (release 1.1:
+764 s). The ECO's ``func`` round found 10 setup endpoints and reported that
+it could not repair them all (RSZ-0062), and the run was in its later ECO
+rounds when the work stopped. So the new RTL has no finished ECO, fill,
+views, signed-off layout or release yet. By the stage times of release 1.1's run (record *Sign-off
 from a clean checkout*), the ECO, finishing, views, sign-off and our own
 checks take about another 70 minutes after the antenna stage.
 
 What was not run
 ----------------
 
-The rest of the antenna stage, the ECO, fill and the hand-off views on the
-new RTL, and ``signoff run``. The STATUS polls ran on the RTL and the synthesized netlist of
-000b7d8, not on a final netlist. Release 1.1's views in ``views/`` do not
-belong to the new RTL.
+The rest of the ECO, fill and the hand-off views on the
+new RTL, and ``signoff run``. The STATUS polls ran on the RTL and the
+synthesized netlist of 000b7d8, not on a final netlist. Release 1.1's views
+in ``views/`` do not belong to the new RTL.

@@ -873,7 +873,7 @@ before the clock tree, with no timing read.
      - ``021_signoff_from_clean_checkout.rst``
    * - new-RTL run (MBIST entry and status crossing, L40 and L41)
      - 000b7d8
-     - detailed routing (0 violations after 33 iterations), then stopped in the antenna stage
+     - detailed routing (0 violations after 33 iterations), antenna stage (0 antenna nets), stopped in the ECO
      - -0.439 (global route, after repair)
      - -3.30
      - +0.037

@@ -27,9 +27,9 @@ the first STATUS read with `mbist_done` after a failing run showed no fail
 (design review L40 and L41, record *MBIST entry and status crossing*). The
 bench shows both on the old RTL and passes on the new one. A layout run of
 the new RTL (`make signoff` from a fresh clone of 000b7d8, `NUM_THREADS=8`)
-got through placement, the clock tree, global routing and detailed routing,
-whose router needed 33 iterations and 12,246 s to reach zero violations. It
-was in its antenna stage when the work stopped, so the current RTL has no
+got through placement, the clock tree, global routing, detailed routing
+(33 iterations and 12,246 s to reach zero violations) and its antenna stage,
+and was in its ECO when the work stopped, so the current RTL has no
 signed-off layout, views or release yet (`signoff/pending`). The views in
 `views/` and every layout figure below are of release 1.1.
 
@@ -89,7 +89,7 @@ of 8243958 with an empty build folder (`NUM_THREADS=8`), whose final DEF,
 stage reports and sign-off figures equal the signed-off run's. "Current
 RTL" is the RTL of 000b7d8 with the bench of 4a0ea0f, and "new-RTL run" is
 `make signoff` from a fresh clone of 000b7d8 with an empty build folder
-(`NUM_THREADS=8`), stopped in detailed routing. Every other row is of the
+(`NUM_THREADS=8`), stopped in its ECO. Every other row is of the
 layout of release 1.1 and its RTL.
 
 | Target | Limit | Measured | Run | Commit |
@@ -98,7 +98,7 @@ layout of release 1.1 and its RTL.
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 on the current RTL, `mbist_align` with the MBIST entry cases among them | `make test`, `signoff --only bench` | 4a0ea0f |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches on the current RTL | sign-off `coverage` | 4a0ea0f |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control on the current RTL, the same seven survivors as release 1.1 (explained in `tb/README.md`) | sign-off `mutants` | 4a0ea0f |
-| Layout of the current RTL | SIGNOFF PASS | not reached: global route overflow 0 and setup -0.439 ns (TNS -3.30) after its repair, 0 router violations after 33 iterations, stopped in the antenna stage | new-RTL run | 000b7d8 |
+| Layout of the current RTL | SIGNOFF PASS | not reached: global route overflow 0 and setup -0.439 ns (TNS -3.30) after its repair, 0 router violations after 33 iterations, 0 antenna nets, stopped in the ECO | new-RTL run | 000b7d8 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, clean-checkout run; `make global_route`, eleventh pass | 8243958, 017ff1e |
@@ -159,7 +159,9 @@ Open, with their figures:
   s), with the last violations in one spot of the spine near (1,100, 610)
   um, on Metal2 between nets of butterfly 0, the corner of the L32 tail.
   Its antenna stage found 74 nets over the ratio, inserted 99 diodes and
-  was routing again (34 violations) when the work stopped. The ECO, fill,
+  routed again to zero violations and zero antenna nets (5,677 s). The
+  ECO's `func` round found 10 setup endpoints and could not repair them
+  all, and the run was in its later ECO rounds when the work stopped. Fill,
   views and sign-off have not run on it, so `views/` still holds the views
   of release 1.1, which the `rebuilt` check will not accept for a new
   layout. The next run is `make signoff` from a clean checkout, about five
