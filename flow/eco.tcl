@@ -178,11 +178,17 @@ foreach inst $held {
 # Cells that the repair left as they were are locked while the new and resized ones are legalized,
 # except their neighbours in the row within 5 um, which may make room. So no routed net moves more
 # than that only to make room. A cell that the legalizer still moves more than 5 um goes back to its
-# old master and site and is locked there, and the others are legalized again, up to four times.
-proc legalize_changed_cells {original reach pinned} {
-  set block [ord::get_db_block]
+# old site and is locked there. Then every unchanged cell beside the changed ones next to it goes
+# back to its site and is locked as well, so that those changed cells find room themselves. A changed
+# cell may move up to 25 um, since its own nets are routed again in any case; one that moves further
+# goes back to its old master and site and is locked there. The cells are legalized again, up to six
+# times. The check on room before the repair looks only at the next size of a cell; the setup repair
+# can choose a larger one (buf_2 to buf_8 in the func round of the run of the MBIST entry repair), and
+# the capacitance repair does not look at room at all. In that round four changed cells had to move
+# 14 to 23 um once their neighbours were locked.
+proc changed_cell_windows {original reach} {
   set windows [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set new [expr {![dict exists $original $name]}]
     if {!$new && [lindex [dict get $original $name] 0] eq [$inst getMaster]} continue
@@ -190,6 +196,11 @@ proc legalize_changed_cells {original reach pinned} {
     set box [$inst getBBox]
     dict lappend windows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
   }
+  return $windows
+}
+proc legalize_changed_cells {original reach changed_reach pinned} {
+  set block [ord::get_db_block]
+  set windows [changed_cell_windows $original $reach]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -227,30 +238,71 @@ proc legalize_changed_cells {original reach pinned} {
     if {$distance > 0} {
       incr moved
     }
-    if {$distance > $reach} {
+    if {$distance > ($master eq [$inst getMaster] ? $reach : $changed_reach)} {
       lappend far $inst
     }
   }
-  puts "ECO: [llength $locked] cells locked, $moved cells moved, [llength $far] of them more than 5 um"
+  puts "ECO: [llength $locked] cells locked, $moved cells moved, [llength $far] of them too far (5 um, 25 um for a changed cell)"
   return $far
 }
+set changed_reach [expr {25 * [$block getDbUnitsPerMicron]}]
 set pinned {}
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set far [legalize_changed_cells $original $reach $pinned]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set far [legalize_changed_cells $original $reach $changed_reach $pinned]
   if {![llength $far]} break
-  puts "ECO $mode: cells moved more than 5 um in legalization $pass, back to their sites: [lmap inst $far { $inst getName }]"
+  puts "ECO $mode: cells moved too far in legalization $pass, back to their sites: [lmap inst $far { $inst getName }]"
+  set neighbour_rows [dict create]
   foreach inst $far {
     lassign [dict get $original [$inst getName]] master x y orient
     if {$master ne [$inst getMaster]} {
+      lassign [$inst getLocation] new_x new_y
+      set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
       $inst swapMaster $master
+      puts [format "ECO $mode: %s back to %s (it had moved %.2f um)" [$inst getName] [$master getName] $distance]
+    } else {
+      dict lappend neighbour_rows $y [list $x [expr {$x + [$master getWidth]}]]
     }
     $inst setOrient $orient
     $inst setLocation $x $y
     lappend pinned $inst
   }
+  # the unchanged cells beside the changed cells that pushed a neighbour away
+  set windows [changed_cell_windows $original $reach]
+  set pushing {}
+  dict for {y spans} $neighbour_rows {
+    if {![dict exists $windows $y]} continue
+    foreach window [dict get $windows $y] {
+      lassign $window low high
+      foreach span $spans {
+        if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+          lappend pushing [list $y $low $high]
+          break
+        }
+      }
+    }
+  }
+  set locked_beside 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name] || $inst in $pinned} continue
+    lassign [dict get $original $name] master x y orient
+    if {$master ne [$inst getMaster]} continue
+    set width [$master getWidth]
+    foreach window $pushing {
+      lassign $window row low high
+      if {$y == $row && $x + $width > $low && $x < $high} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        lappend pinned $inst
+        incr locked_beside
+        break
+      }
+    }
+  }
+  puts "ECO $mode: [llength $pushing] changed cells pushed a neighbour away, $locked_beside cells beside them locked"
 }
 if {[llength $far]} {
-  error "ECO $mode: [llength $far] cells still more than 5 um from their sites after four legalizations"
+  error "ECO $mode: [llength $far] cells still too far from their sites after six legalizations"
 }
 check_placement -verbose
 
