@@ -17,7 +17,9 @@ straight from a register.
 Port              Dir   Width  Clock     Description
 ================  ====  =====  ========  ==============================================================
 clk               in    1                core clock, 7.52 ns
-rst_n             in    1      async     core reset, active low, at least 16 clk cycles
+rst_n             in    1      async     core reset, active low, at least 16 clk cycles. While
+                                         ring_rst_n is low, it must not rise until 3 ring_clk
+                                         cycles after ring_rst_n fell
 ring_clk          in    1                ring clock, 100 ns, asynchronous to clk
 ring_rst_n        in    1      async     ring reset, active low, at least 4 ring_clk cycles
 wr_valid          in    1      clk       writer word offered
@@ -69,10 +71,16 @@ cs_valid is low. A stall of any
 length neither loses nor repeats a sample, and the block simply waits.
 
 With the inputs offered on every cycle and cs_ready high, one block of 32
-sample times passes every 1,280 cycles or less (1,198 measured by the testbench's workload run).
-With no new block the core does not run ahead. The update of the last block
-waits until the next block arrives, so the outputs do not depend on gaps in
-the input.
+sample times passes every 1,280 cycles or less (1,198 measured by the
+testbench's workload run), and the ports take about three blocks ahead of the
+outputs. A block that finds the engine idle gives its first corrected sample
+about 600 cycles after its last sample is taken. With cs_ready high and no
+settings change or MBIST start, at most three earlier blocks are ahead of it
+(one running, one framed and one complete), so the first corrected sample
+comes at most three block periods plus about 600 cycles after the last sample
+(about 4,440 cycles at 1,280 cycles a block). With no new block the core does
+not run ahead. The update of the last block waits until the next block
+arrives, so the outputs do not depend on gaps in the input.
 
 Register ring
 -------------
@@ -80,7 +88,8 @@ Register ring
 The ring node runs on ring_clk. A packet is three bytes on consecutive cycles
 with ring_in_valid high: byte 0 = {type[1:0], hop[5:0]}, byte 1 = address,
 byte 2 = data. A cycle with ring_in_valid low resets the byte count, and the
-next valid byte starts a new packet.
+next valid byte starts a new packet. The byte after a data byte starts a new
+packet, so packets may follow without a gap.
 
 ======  ========  ==============================================================
 Type    Name      Action
@@ -147,7 +156,9 @@ the core change in the same read.
 ===================  ==============================================================
 Bit                  Meaning
 ===================  ==============================================================
-core active          The core accepts inputs (a set is held, no start-up or MBIST).
+core active          The core accepts inputs normally (a set is held, no start-up,
+                     no MBIST start taken). It reads 0 from the core's clk edge
+                     after an MBIST start is taken until start-up ends.
 mbist_running        From the moment the core takes the MBIST start, through the
                      alignment, the drain and the run, until start-up begins.
 mbist_done           A level, set when a run ends and held until the core takes
@@ -173,6 +184,12 @@ during a transfer loads a new full transfer after the current one completes,
 carrying the register values at that time, so the core always ends up with
 the last written set.
 
+The core captures a written set at most 3 ring_clk cycles plus 3 clk cycles
+after the ring_clk edge that takes the write's data byte, or at most 10
+ring_clk cycles plus 3 clk cycles (about 1.02 us with the ring clock at
+10 MHz) when a transfer is in flight, since that transfer must complete its
+handshake first.
+
 mbist_start is 1 only in the transfer loaded after a TEST write with bit 0
 set. The ring clears its pending start when it loads that transfer, so the
 next transfer carries 0, and the core samples the bit once.
@@ -181,9 +198,9 @@ The core compares every set it receives with the applied one. An equal set
 changes nothing and does not drain. A different set is applied with the
 pipeline drained (see the specification, section One-block-late update). A set
 with mbist_start set starts MBIST only when the core already holds a full set,
-and its other fields are then ignored. Sets that arrive after the start is
-taken are not applied. Start-up after MBIST fetches the ring's current set, so
-the last write still takes effect.
+and its other fields are then ignored. Sets that are not yet applied when the
+start is taken are not applied. Start-up after MBIST fetches the ring's
+current set, so the last write still takes effect.
 
 MBIST
 -----
@@ -223,11 +240,15 @@ MBIST and traffic                 Acceptance stops and the streams are aligned f
 Ring write and transfer in        The write updates the register at once and causes a new full
 flight                            transfer after the current one. The last write wins.
 Set equal to the applied one      Nothing happens, no drain. If a different set is waiting for
-                                  its drain, the equal set replaces it.
+                                  its drain, the equal set replaces it and the drain still runs.
 Different set and blocks in       Drain: blocks started use the old set, the next block the new
 flight                            one. Several sets before the drain ends: the last one applies.
 MBIST start and other sets        The start wins. Other sets up to the end of MBIST are not
                                   applied, and start-up then fetches the ring's current set.
+MBIST start and a set waiting     The set is not applied before the run, and start-up fetches
+for its drain                     the ring's set afterwards. If the drain has already started
+                                  the back half of the last started block, the next complete
+                                  block sees that update one block early.
 Output stall                      Nothing lost or repeated.
 Two resets                        Each domain recovers on its own, see below.
 ================================  ===============================================================
@@ -237,16 +258,23 @@ Resets and start-up
 
 Each reset is synchronized to its own clock for assertion and release, so the
 clocks must run during reset. rst_n must stay low for at least 16 clk cycles
-and ring_rst_n for at least 4 ring_clk cycles. The pass-through has no reset,
-so pt_out equals pt_in one cycle later on every cycle, in reset too.
+and ring_rst_n for at least 4 ring_clk cycles. While ring_rst_n is low, rst_n
+must not rise until 3 ring_clk cycles after ring_rst_n fell, so that the ring
+has dropped its request (the specification, section Clocks, resets and modes,
+gives the reason). The pass-through has no reset, so pt_out equals pt_in one
+cycle later on every cycle, in reset too.
 
-While the core is in reset or in start-up, wr_ready, rd_ready and cs_valid are
-low. Start-up (after core reset release and after MBIST) zeroes the weights,
+rst_n acts at the second clk edge after it falls. Transfers at those two edges
+are lost with the blocks in flight. While the core is in reset or in
+start-up, wr_ready, rd_ready and cs_valid are low. Start-up (after core reset release and after MBIST) zeroes the weights,
 clears the history, numbers blocks from 0, requests a set from the ring and
 accepts traffic once a set is held. It takes about 150 cycles plus the
 transfer, which is at most about 1 us with the ring clock at 10 MHz.
 
 While the ring is in reset, ring_out_valid is low and ring input is ignored.
+Ring input is taken from the third ring_clk edge after ring_rst_n rises.
+ring_clk may stop while ring_rst_n is high. The core runs on with the set it
+holds, and a start-up waits for the clock to fetch a set.
 
 =================  ==============================================  ===========================================
 Reset              Core side                                       Ring side

@@ -200,7 +200,7 @@ One-block-late update
 
 The replica of block n uses the weights after the updates of every block up to
 n - 2. The update of block n - 1 lands after the replica of block n has read
-the weights and before the replica of block n + 1. Two exceptions are exact:
+the weights and before the replica of block n + 1. Three exceptions are exact:
 
 * After start-up (core reset release or MBIST exit) the weights are zero, the
   history is zero bits, blocks are numbered from 0 and blocks -1 and -2 do not
@@ -210,6 +210,11 @@ the weights and before the replica of block n + 1. Two exceptions are exact:
   the new set applies, the pairs whose map entry changed get W = 0, and the
   next block starts. The first block after such a set therefore sees the
   updates of every earlier block.
+* When an MBIST start is taken while a different set waits for its drain, the
+  set is not applied before the run, and start-up fetches the ring's set
+  afterwards. If the drain has already started the back half of the last
+  started block, the next complete block sees that update one block early.
+  Otherwise the blocks up to the run keep the one-block-late update.
 
 A set equal to the applied one is not a change. It does not drain and the
 timing of the updates stays as it was, which matters because every ring write
@@ -532,6 +537,13 @@ is 16 clk cycles for rst_n and 4 ring_clk cycles for ring_rst_n. Sixteen
 cycles cover the two synchronizer flops, the two-cycle SRAM pin pipeline of an
 access in flight and the output register, with margin. Four ring cycles cover
 the synchronizer and the node's two byte registers.
+
+While ring_rst_n is low, rst_n must not rise until 3 ring_clk cycles after
+ring_rst_n fell, so that the ring has dropped its request. The ring's reset
+acts at the second ring_clk edge after ring_rst_n falls, up to 200 ns later.
+Until then the node's transfer request and transfer register keep their state,
+which is random at power-up, and a core that left reset earlier would capture
+that transfer as its first set. The third cycle is margin.
 
 The settings transfer is a four-phase handshake. The ring loads its transfer
 register only while both request and acknowledge are low and raises the
