@@ -170,6 +170,34 @@ puts "ECO $mode: [llength $held] cells without room to grow are held as they are
 # Setup repair only sizes and swaps pins, since a new buffer needs a site and a route.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -max_utilization 75
+
+# Endpoints that the sizing leaves short of the margin, fed alone by a wire whose edge arrives slower
+# than 0.5 ns, get a buffer beside the wire's driver. Such an edge costs the flop's setup time as well
+# as the wire's delay. In the run of the MBIST entry repair the three endpoints left at -0.05 ns were
+# each fed over about 250 um by an xnor2_1, which has no larger size, with 0.69 to 0.97 ns of slew.
+set slow_wires {}
+if {$mode ne "shift"} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set slew [get_property $pin slew_max]
+    if {$slew < 0.5} continue
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] != 1 || [llength $drivers] != 1} continue
+    set driver [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+    lassign [$driver getLocation] x y
+    set micron [$block getDbUnitsPerMicron]
+    set held_driver [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_${mode}_wire_buffer_[llength $slow_wires]
+    $driver setDoNotTouch $held_driver
+    lappend slow_wires [list [get_full_name $pin] [format "slack %.3f slew %.3f" $slack $slew]]
+  }
+  puts "ECO $mode: [llength $slow_wires] slow wires into endpoints buffered at their drivers: $slow_wires"
+}
+
 repair_timing -hold -hold_margin 0.01 -max_buffer_percent 1 -max_utilization 75
 foreach inst $held {
   $inst setDoNotTouch 0
