@@ -7,10 +7,11 @@ against the requirements added the cases R1 to R4, our own model and
 placement runs found W1 to W3, and reading the second full pass to a GDS
 found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
 sixth L23 to L26, the seventh L27, the eighth L28, the ninth L29 to L32,
-the tenth L33 and L34, the eleventh L35 to L39, and reading the MBIST
-entry and the status crossing of the signed-off block L40 and L41. Each row gives the
-failing case, its severity, what we changed (or why nothing), and the test
-or run that covers it. Bench runs are named by their ``+test=`` argument.
+the tenth L33 and L34, the eleventh L35 to L39, reading the MBIST entry
+and the status crossing of the signed-off block L40 and L41, the layout run
+of that repair L42, and reading the reset and settings rules against the RTL
+L43 and L44. Each row gives the failing case, its severity, what we changed
+(or why nothing), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -659,3 +660,52 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
      - ``mbist_status`` in ``tb/run_mbist_faults.sh``: STATUS polled back to
        back at the end of a failing run, at four phases of the ring clock and
        three poll offsets. It fails on the RTL of ebe101c.
+   * - L42
+     - On the routed database of the MBIST entry repair, the ECO's ``func``
+       round stopped with an error after four legalizations. Two drivers
+       sized for capacitance (``_48628_`` and ``_48847_`` to ``inv_4``) and
+       two cells that the setup repair had grown (``_53853_``,
+       ``rebuffer35789`` from ``buf_2`` to ``buf_8``) had no room within
+       5 um, and each pass pushed a different neighbour 10 to 24 um away.
+       The check on room before the repair looks only at the next size of a
+       cell, and the capacitance repair does not look at room.
+     - medium
+     - A neighbour moved more than 5 um goes back to its site, and every
+       unchanged cell beside the changed cells next to it is locked, so
+       those changed cells find room themselves. A changed cell may move
+       up to 25 um, since its own nets are routed again, and one that
+       moves further goes back to its old master and site (ea90050).
+     - The same round legalized in two passes with no repair dropped (the
+       four changed cells moved 14 to 23 um). Record *MBIST entry and status
+       crossing*.
+   * - L43
+     - With both resets low together, rst_n released after its 16 clk
+       cycles and ring_rst_n held for 10 us, the core left reset before the
+       ring node's reset had acted (up to two ring_clk cycles after
+       ring_rst_n falls) and captured the node's transfer as its first set.
+       At power-up that transfer is random, so in about one start state of
+       four the core ran with a step, freeze bit and pair map that the ring
+       never sent.
+     - medium
+     - A reset rule, no RTL change: while ring_rst_n is low, rst_n must not
+       rise until 3 ring_clk cycles after ring_rst_n fell (interface
+       description, Ports and Resets and start-up; specification, Clocks,
+       resets and modes; integration notes, Reset sequence).
+     - None yet. ``both_resets`` releases rst_n 120 ns after both resets
+       fall, earlier than the rule allows, and passes only because the
+       bench's ring holds no request at that point. The case has to follow
+       the rule, which is a bench change.
+   * - L44
+     - An MBIST start taken while a different set waits for its drain. The
+       set is not applied before the run, and when the drain had already
+       started the back half of the last started block, the next complete
+       block saw that update one block early with the old settings. Neither
+       reading of the documents (applied before the run, or no set applied
+       once the start is taken) predicted the outputs.
+     - low
+     - No RTL change, since applying the set after the run serves as well.
+       The interface description (Where requests meet, Settings transfer)
+       and the specification (One-block-late update) state the outcome.
+     - None in the bench. The case was read from the sequencer (``hold``
+       follows the framer once a start is taken, and the MBIST entry clears
+       ``set_pending``).

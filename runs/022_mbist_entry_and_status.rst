@@ -103,16 +103,12 @@ The antenna stage found 74 nets over the antenna ratio on the routed wires
 4,459 violations to 41 in three iterations, then slowly to zero, and the
 stage ended with no violation and no antenna net after 5,677 s (release 1.1:
 764 s). The ECO's ``func`` round found 10 setup endpoints and reported that
-it could not repair them all (RSZ-0062), and the run was in its later ECO
-rounds when the work stopped. So the new RTL has no finished ECO, fill,
-views, signed-off layout or release yet. By the stage times of release 1.1's run (record *Sign-off
-from a clean checkout*), the ECO, finishing, views, sign-off and our own
-checks take about another 70 minutes after the antenna stage.
+it could not repair them all (RSZ-0062), and its legalization then stopped
+with an error after four passes (design review L42). Record *Layout of the
+MBIST entry repair* continues from this run's routed database.
 
 What was not run
 ----------------
 
-The rest of the ECO, fill and the hand-off views on the
-new RTL, and ``signoff run``. The STATUS polls ran on the RTL and the
-synthesized netlist of 000b7d8, not on a final netlist. Release 1.1's views
-in ``views/`` do not belong to the new RTL.
+The STATUS polls ran on the RTL and the synthesized netlist of 000b7d8 here;
+the ECO run of the next record ran them on its final netlist.

@@ -873,7 +873,7 @@ before the clock tree, with no timing read.
      - ``021_signoff_from_clean_checkout.rst``
    * - new-RTL run (MBIST entry and status crossing, L40 and L41)
      - 000b7d8
-     - detailed routing (0 violations after 33 iterations), antenna stage (0 antenna nets), stopped in the ECO
+     - detailed routing (0 violations after 33 iterations), antenna stage (0 antenna nets), ECO ``func`` round stopped in its legalization (L42)
      - -0.439 (global route, after repair)
      - -3.30
      - +0.037
@@ -881,3 +881,13 @@ before the clock tree, with no timing read.
      - 0 router violations; no sign-off
      - 65,165, 1,122,388 (global route)
      - ``022_mbist_entry_and_status.rst``
+   * - ECO run (the new-RTL run's routed database)
+     - f7c1fd3
+     - ECO, fill, views, ``signoff run``: SIGNOFF FAIL, 31 passed, failed ``record`` (excepted endpoints 380 against 340); own checks 6 of 7 (spare cells 150.3 um against 150)
+     - +0.012
+     - 0
+     - +0.029
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,280, 1,123,101
+     - ``023_layout_of_the_mbist_entry_repair.rst``

@@ -8,46 +8,45 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![The signed-off layout: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
+![The layout of the current RTL: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
-The picture is the signed-off layout, drawn by `flow/render_layout.py` from
-the final DEF of the signed-off run (scripts of a9514ea), which the
-clean-checkout run of 8243958 rebuilt byte for byte: macros outlined and
-named, standard cells coloured by unit (cells without a unit in their name
-take the unit of most of their neighbours), no routing, decap or fill. The
-congestion map in `runs/congestion.png` is the eleventh pass's first global
-route (written by the global route stage with `flow/congestion_map.py`); its
-signal layers are Metal2 to Metal5, so its percentages do not compare with
-the maps of earlier passes, which counted Metal1 too.
+The picture is the layout of the current RTL, drawn by
+`flow/render_layout.py` from the final DEF of the ECO run of f7c1fd3 (below):
+macros outlined and named, standard cells coloured by unit (cells without a
+unit in their name take the unit of most of their neighbours), no routing,
+decap or fill. The congestion map in `runs/congestion.png` is the eleventh
+pass's first global route (written by the global route stage with
+`flow/congestion_map.py`).
 
-The layout of release 1.1 (8243958) is **signed off**, but the RTL has
-changed since and its layout is **not**. Two faults of that RTL were fixed in
-000b7d8: MBIST entry dropped complete blocks that the framer still held, and
-the first STATUS read with `mbist_done` after a failing run showed no fail
-(design review L40 and L41, record *MBIST entry and status crossing*). The
-bench shows both on the old RTL and passes on the new one. A layout run of
-the new RTL (`make signoff` from a fresh clone of 000b7d8, `NUM_THREADS=8`)
-got through placement, the clock tree, global routing, detailed routing
-(33 iterations and 12,246 s to reach zero violations) and its antenna stage,
-and was in its ECO when the work stopped, so the current RTL has no
-signed-off layout, views or release yet (`signoff/pending`). The views in
-`views/` and every layout figure below are of release 1.1.
+The layout of release 1.1 (8243958) is **signed off**, and its views are
+the last released ones. Its RTL has two faults that 000b7d8 fixed: MBIST
+entry dropped complete blocks that the framer still held, and the first
+STATUS read with `mbist_done` after a failing run showed no fail (design
+review L40 and L41, record *MBIST entry and status crossing*).
 
-For release 1.1, `make signoff` from a clean checkout of
-8243958 (`NUM_THREADS=8`) rebuilt the block from synthesis through routing, the ECO,
-fill and the hand-off views in 107 minutes, and `signoff run` on the result
-ended in SIGNOFF PASS with 32 checks passed, the lock and record checks among
-them, and none open. Our own checks, their planted faults and the model arc
-and abstract checks passed in the same run, which also measured the timing
-with the fill extracted (record *Sign-off from a clean checkout*). A first clean run on de9b175 gave the same
-verdict. Both rebuilt the layout of the earlier sign-off run byte for byte.
-Setup is met by +0.021 ns at the slow corner in `func` and `mbist` and hold by
-+0.030 ns at the fast corner. Sign-off extracts before the metal fill. With the
-fill drawn into the database as grounded metal and extracted, setup is +0.009
-ns and fast hold +0.029 ns (`make fill-timing`, record *Metal fill in
-timing*). The ECO that closed timing times against sign-off's own cell
-library, grows only cells with room in their rows and sizes the two read-port
-registers that the antenna routes had overloaded (L37 to L39).
+The layout of the current RTL is **not signed off yet**, by one recorded
+figure and one own check. The new-RTL run (`make signoff` from a fresh clone
+of 000b7d8, `NUM_THREADS=8`) routed it and cleared its antennas, and its
+ECO then stopped in the legalization of its `func` round (L42). The ECO run
+(`make signoff` in a clone of f7c1fd3, `NUM_THREADS=8`, with the new-RTL
+run's build through the antenna stage, whose scripts and RTL f7c1fd3 does
+not change) ran the mended ECO, the finishing stage, the fill and the views,
+then `signoff run` and our own checks (record *Layout of the MBIST entry
+repair*). Sign-off ended in SIGNOFF FAIL with 31 checks passed and one
+failed: `record`, whose file still holds release 1.1's figures, where the
+excepted endpoints rose from 340 to 380 with the new status crossing. Every
+other check passed, with setup at +0.012 ns (slow, `func` and `mbist`), hold
+at +0.029 ns (fast), DRC and LVS clean. Our own spare-cell check failed by
+0.3 um: one flop (`u_engine.u_tb0.u_port.wdata_q_0__reg`) is 150.3 um from
+the nearest spare group against 150 um. Both stand in `signoff/pending`.
+The views in `views/` are this run's, which sign-off's `rebuilt` check
+accepted. No `--record` or `--release` run has been made of this layout, and
+no clean-checkout `make signoff` has rebuilt it from synthesis.
+
+For release 1.1, `make signoff` from a clean checkout of 8243958
+(`NUM_THREADS=8`) rebuilt the block in 107 minutes and ended in SIGNOFF PASS
+(record *Sign-off from a clean checkout*). The rows below that name 8243958
+are of that layout.
 
 ## Targets and results
 
@@ -89,8 +88,9 @@ of 8243958 with an empty build folder (`NUM_THREADS=8`), whose final DEF,
 stage reports and sign-off figures equal the signed-off run's. "Current
 RTL" is the RTL of 000b7d8 with the bench of 4a0ea0f, and "new-RTL run" is
 `make signoff` from a fresh clone of 000b7d8 with an empty build folder
-(`NUM_THREADS=8`), stopped in its ECO. Every other row is of the
-layout of release 1.1 and its RTL.
+(`NUM_THREADS=8`), which stopped in its ECO; "ECO run" is the run of
+f7c1fd3 described above. Every other row is of the layout of release 1.1 and
+its RTL.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -98,7 +98,7 @@ layout of release 1.1 and its RTL.
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 on the current RTL, `mbist_align` with the MBIST entry cases among them | `make test`, `signoff --only bench` | 4a0ea0f |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches on the current RTL | sign-off `coverage` | 4a0ea0f |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control on the current RTL, the same seven survivors as release 1.1 (explained in `tb/README.md`) | sign-off `mutants` | 4a0ea0f |
-| Layout of the current RTL | SIGNOFF PASS | not reached: global route overflow 0 and setup -0.439 ns (TNS -3.30) after its repair, 0 router violations after 33 iterations, 0 antenna nets, stopped in the ECO | new-RTL run | 000b7d8 |
+| Layout of the current RTL | SIGNOFF PASS | SIGNOFF FAIL, 31 passed, failed `record` (excepted endpoints 380 against 340 recorded for release 1.1); setup +0.012 ns slow (`func`, `mbist`), +15.450 ns (`shift`); hold +0.029 ns fast; IR 1.011% (VDD) and 0.827% (VSS) at 82.4 mW; 65,280 cells; DRC 0, LVS clean; port skew 0.366 ns, clock slew 139.2 ps. Own checks 6 of 7, spare cells failed (150.3 um against 150); model arcs within 16.9 ps; MBIST faults 13 of 13 on the final netlist; with the fill extracted, setup +0.002 ns | ECO run (global route: new-RTL run, overflow 0, setup -0.439 ns after repair) | f7c1fd3 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
 | Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, clean-checkout run; `make global_route`, eleventh pass | 8243958, 017ff1e |
@@ -147,25 +147,30 @@ repairs antennas with diodes before and after detailed routing, closes the
 last timing misses with a scripted ECO that times in sign-off's own views, and
 fills every layer to its density rules. `make signoff` from a clean checkout
 of 8243958 rebuilt the layout of release 1.1 and passed. The layout of the
-current RTL is open, with its row in `signoff/pending`.
+current RTL is open, with its two rows in `signoff/pending`.
 
 Open, with their figures:
 
-- The layout of the current RTL (L40, L41). The new-RTL run placed 65,165
-  cells at the global route with no overflow and -0.439 ns of setup after
-  the global route's repair (the signed-off layout had -0.272 ns there and
-  closed in its ECO). Its detailed router needed 33 iterations and 12,246 s
-  at 8 threads to reach zero violations (release 1.1's layout: 13 and 3,153
-  s), with the last violations in one spot of the spine near (1,100, 610)
-  um, on Metal2 between nets of butterfly 0, the corner of the L32 tail.
-  Its antenna stage found 74 nets over the ratio, inserted 99 diodes and
-  routed again to zero violations and zero antenna nets (5,677 s). The
-  ECO's `func` round found 10 setup endpoints and could not repair them
-  all, and the run was in its later ECO rounds when the work stopped. Fill,
-  views and sign-off have not run on it, so `views/` still holds the views
-  of release 1.1, which the `rebuilt` check will not accept for a new
-  layout. The next run is `make signoff` from a clean checkout, about five
-  hours at this router's pace.
+- The layout of the current RTL (L40 to L42). The ECO run's sign-off
+  failed only its `record` check, since `runs/signoff.csv` holds release
+  1.1's figures and the excepted endpoints rose from 340 to 380; a run with
+  `--record` is next, then a release run. Our spare-cell check failed by
+  0.3 um (one flop of TB0's write port at 150.3 um from a spare group; the
+  finishing stage's own count read none over 150 um). The new-RTL run's
+  detailed router needed 33 iterations and 12,246 s at 8 threads (release
+  1.1's layout: 13 and 3,153 s), with the last violations on Metal2 between
+  nets of butterfly 0 near (1,100, 610) um, the corner of the L32 tail, and
+  its antenna stage took 5,677 s, so a clean-checkout `make signoff` of this
+  RTL takes about six hours. The integration notes' generated tables (pins,
+  port clocks, IR, fill timing, model arcs, scan counts) are still those of
+  release 1.1; the ECO run's figures are in record *Layout of the MBIST entry
+  repair*.
+- The bench's `both_resets` run releases `rst_n` 120 ns after both resets
+  fall, earlier than the reset rule now in the interface description allows
+  (L43). It passes because the bench's ring holds no request then, so the
+  rule has no test yet.
+- The MBIST start that meets a set waiting for its drain (L44) is stated in
+  the documents from reading the sequencer, and no bench run covers it.
 - Metal fill in timing: sign-off and the Liberty models exclude the fill.
   Extracted with the fill as grounded metal, which overstates its load,
   setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
