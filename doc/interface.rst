@@ -265,11 +265,12 @@ gives the reason). The pass-through has no reset, so pt_out equals pt_in one
 cycle later on every cycle, in reset too.
 
 rst_n acts at the second clk edge after it falls. Transfers at those two edges
-are lost with the blocks in flight. While the core is in reset or in
-start-up, wr_ready, rd_ready and cs_valid are low. Start-up (after core reset release and after MBIST) zeroes the weights,
-clears the history, numbers blocks from 0, requests a set from the ring and
-accepts traffic once a set is held. It takes about 150 cycles plus the
-transfer, which is at most about 1 us with the ring clock at 10 MHz.
+are lost with the blocks in flight. While the core is in reset or in start-up,
+wr_ready, rd_ready and cs_valid are low. Start-up (after core reset release
+and after MBIST) zeroes the weights, clears the history, numbers blocks from
+0, requests a set from the ring and accepts traffic once a set is held. It
+takes about 150 cycles plus the transfer, which is at most about 1 us with the
+ring clock at 10 MHz.
 
 While the ring is in reset, ring_out_valid is low and ring input is ignored.
 Ring input is taken from the third ring_clk edge after ring_rst_n rises.
