@@ -41,7 +41,7 @@ $(BUILD)/detail_route.odb: flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/det
 # Timing repair on extracted parasitics and an incremental route of what it changed, one round for
 # each mode, then the antennas of the new wires. Each extraction runs in a session of its own
 # (flow/eco_extract.tcl says why), and so does the antenna repair (flow/eco.tcl says why).
-$(BUILD)/eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
+$(BUILD)/eco.odb: flow/eco.tcl flow/spare_reach.tcl flow/eco_extract.tcl flow/antenna.tcl flow/rows.tcl $(COMMON) $(BUILD)/detail_route.odb $(SDC)
 	$(call run_stage,eco_extract,eco_extract_detail_route,FROM=detail_route)
 	$(call run_stage,eco,eco_func,MODE=func FROM=detail_route TO=eco_func)
 	$(call run_stage,eco_extract,eco_extract_eco_func,FROM=eco_func)
@@ -50,7 +50,7 @@ $(BUILD)/eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/antenna.tcl flow/rows.t
 	$(call run_stage,eco,eco_mbist,MODE=mbist FROM=eco_shift TO=eco_mbist)
 	$(call run_stage,antenna,eco,FROM=eco_mbist TO=eco)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(SDC)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/finish.tcl flow/spare_reach.tcl $(COMMON) $(BUILD)/eco.odb $(SDC)
 	$(call run_stage,finish)
 
 # stream, then fill in the top cell

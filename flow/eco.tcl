@@ -68,6 +68,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# A flop over 145 um from every spare group gets a group of its own: 150 um is the reach that the
+# specification asks for, less the 5 um that the legalization below may move an unchanged cell.
+source flow/spare_reach.tcl
+set spare_groups [spare_top_up 145]
+puts "ECO $mode: [llength $spare_groups] spare groups added: $spare_groups"
+
 # Port registers that come late after their clock's mean, in the modes where sign-off allows 0.5 ns
 # (1.2 ns in shift), with 0.05 ns to spare.
 if {$mode ne "shift"} {
@@ -332,6 +338,15 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 if {[llength $far]} {
   error "ECO $mode: [llength $far] cells still too far from their sites after six legalizations"
 }
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group] && $group in $spare_groups} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set stranded [spare_far_flops 150]
+if {[llength $stranded]} {
+  error "ECO $mode: [llength $stranded] flops over 150 um from every spare group, the worst [lindex $stranded 0]"
+}
 check_placement -verbose
 
 # Every cell must face its row, or its supply pins miss the rails. A cell put back by hand keeps the
@@ -415,6 +430,7 @@ write_db $build/$stage.odb
 write_stage_report $stage $mode
 set report [open $build/$stage.rpt a]
 puts $report "nets rerouted $touched"
+puts $report "spare groups added [llength $spare_groups]"
 puts $report "router violations $violations"
 puts $report "antenna nets $antenna_nets"
 close $report

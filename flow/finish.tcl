@@ -12,30 +12,10 @@ check_flow_rules
 set antenna_nets [antenna_net_count $build/antennas.rpt]
 
 # spare reach on the final placement
-set block [ord::get_db_block]
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_nand2_0 [$inst getName]]} {
-    lappend spares [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-  }
-}
-set reach [ord::microns_to_dbu 150]
-set far_flops 0
-set flop_count 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
-  incr flop_count
-  set box [$inst getBBox]
-  set nearest inf
-  foreach {x y} $spares {
-    set nearest [expr {min($nearest, hypot($x - [$box xMin], $y - [$box yMin]))}]
-    if {$nearest <= $reach} break
-  }
-  if {$nearest > $reach} {
-    incr far_flops
-  }
-}
-puts "spare groups: [expr {[llength $spares] / 2}], flops farther than 150 um: $far_flops of $flop_count"
+source flow/spare_reach.tcl
+set spare_groups [dict size [lindex [spare_layout] 0]]
+set far_flops [llength [spare_far_flops 150]]
+puts "spare groups: $spare_groups, flops farther than 150 um: $far_flops"
 
 # Written before extraction, which drops the router's patches.
 write_db $build/final.odb
@@ -51,7 +31,7 @@ read_spef $build/final.spef
 write_stage_report final func
 set report [open $build/final.rpt a]
 puts $report "antenna nets $antenna_nets"
-puts $report "spare groups [expr {[llength $spares] / 2}], flops farther than 150 um $far_flops"
+puts $report "spare groups $spare_groups, flops farther than 150 um $far_flops"
 close $report
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
