@@ -104,9 +104,41 @@ proc spare_put {block master name x y target busy_name} {
   return $inst
 }
 
+# the clock net for a spare flop beside the flop target: the target's own clock net, else that of
+# the nearest flop whose clock net has room, since the kit's Liberty allows a fanout of 8 (antenna
+# diodes are capacitance, not fanout)
+proc spare_clock_net {target} {
+  set block [ord::get_db_block]
+  set box [$target getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set near {}
+  foreach inst [lindex [spare_layout] 1] {
+    set inst_box [$inst getBBox]
+    lappend near [list [expr {hypot(([$inst_box xMin] + [$inst_box xMax]) / 2.0 - $x, \
+      ([$inst_box yMin] + [$inst_box yMax]) / 2.0 - $y)}] $inst]
+  }
+  foreach pair [lsort -real -index 0 $near] {
+    lassign $pair distance inst
+    if {$distance > 60 * [$block getDbUnitsPerMicron]} break
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
+        incr loads
+      }
+    }
+    if {$loads < 8} {
+      return $net
+    }
+  }
+  error "spare top-up: no clock net with a load to spare within 60 um of [$target getName]"
+}
+
 # A flop farther than limit (um) from every group gets a new group of the spare stage's cells, put on
-# free sites around it, with the spare flop on that flop's clock net, which serves the registers
-# around it. New cells are locked where they are put; the caller legalizes the rest. Returns the new
+# free sites around it, with the spare flop on the clock net of that flop or of the nearest flop
+# whose clock net has room (spare_clock_net). New cells are locked where they are put; the caller legalizes the rest. Returns the new
 # groups' names.
 proc spare_top_up {limit} {
   set block [ord::get_db_block]
@@ -177,7 +209,8 @@ proc spare_top_up {limit} {
       lappend held $inst $net
     }
     set flop [$block findInst "spare_${index}_flop_0"]
-    [$flop findITerm CLK] connect [[$target findITerm CLK] getNet]
+    set clock_net [spare_clock_net $target]
+    [$flop findITerm CLK] connect $clock_net
     set hold_net [odb::dbNet_create $block "spare_${index}_flop_q"]
     [$flop findITerm Q] connect $hold_net
     [$flop findITerm D] connect $hold_net
@@ -193,7 +226,7 @@ proc spare_top_up {limit} {
     }
     lappend added "spare_$index"
     puts [format "spare top-up: group spare_%d for %s, %.1f um from the nearest group, clock %s" \
-      $index [$target getName] $distance [[[$target findITerm CLK] getNet] getName]]
+      $index [$target getName] $distance [$clock_net getName]]
   }
   return $added
 }
