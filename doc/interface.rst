@@ -74,13 +74,17 @@ With the inputs offered on every cycle and cs_ready high, one block of 32
 sample times passes every 1,280 cycles or less (1,198 measured by the
 testbench's workload run), and the ports take about three blocks ahead of the
 outputs. A block that finds the engine idle gives its first corrected sample
-about 600 cycles after its last sample is taken. With cs_ready high and no
-settings change or MBIST start, at most three earlier blocks are ahead of it
-(one running, one framed and one complete), so the first corrected sample
-comes at most three block periods plus about 600 cycles after the last sample
-(about 4,440 cycles at 1,280 cycles a block). With no new block the core does
-not run ahead. The update of the last block waits until the next block
-arrives, so the outputs do not depend on gaps in the input.
+about 600 cycles after its last sample is taken when it is the first block
+after start-up. After an input gap it takes about 870 cycles, because the
+update of the block before it runs first (about 890 and 1,270 cycles with one
+butterfly). With cs_ready high and no settings change or MBIST start, at most
+three earlier blocks are ahead of a block (one running, one framed and one
+complete), so its first corrected sample comes at most three block periods
+plus about 600 cycles after its last sample. That is about 4,440 cycles at
+1,280 cycles a block, and about 6,530 cycles with one butterfly, whose blocks
+take 1,976 cycles. With no new block the core does not run ahead. The update
+of the last block waits until the next block arrives, so the outputs do not
+depend on gaps in the input.
 
 Register ring
 -------------
