@@ -9,8 +9,8 @@ found L1 to L15, the fourth pass L16 to L18, the fifth L19 to L22, the
 sixth L23 to L26, the seventh L27, the eighth L28, the ninth L29 to L32,
 the tenth L33 and L34, the eleventh L35 to L39, reading the MBIST entry
 and the status crossing of the signed-off block L40 and L41, the layout run
-of that repair L42, and reading the reset and settings rules against the RTL
-L43 and L44. Each row gives the failing case, its severity, what we changed
+of that repair L42, reading the reset and settings rules against the RTL
+L43 and L44, and the ECO of that layout L45. Each row gives the failing case, its severity, what we changed
 (or why nothing), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -709,3 +709,23 @@ L43 and L44. Each row gives the failing case, its severity, what we changed
      - None in the bench. The case was read from the sequencer (``hold``
        follows the framer once a start is taken, and the MBIST entry clears
        ``set_pending``).
+   * - L45
+     - The spare stage places its groups by the distance from a group's
+       first site to the centres of 10 um bins of flops, and its report
+       counts by that measure. Our spare-cell check measures from each
+       flop's centre to the centre of the nearest group (the mean of its
+       cells' centres). On the layout of the current RTL one flop
+       (``u_engine.u_tb0.u_port.wdata_q_0__reg``) was 150.3 um from every
+       group by the check's measure, over its 150 um limit, while the
+       stage counted none over.
+     - low
+     - The ECO adds a group of the spare stage's cells on free sites beside
+       every flop more than 145 um from a group by the check's measure,
+       after its last legalization, and the finishing stage reports by that
+       measure (``flow/spare_reach.tcl``). The spare flop of a new group
+       takes a clock net with fewer than eight loads. The spare stage
+       itself is unchanged, because the stages before the ECO are those of
+       the routed database.
+     - Own spare-cell check in the ECO run of 17f1fd0: six new groups (79 in
+       all), worst flop 144.9 um from one. Record *Spare reach and sign-off
+       of the current RTL*.

@@ -891,3 +891,33 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 0 antenna nets
      - 65,280, 1,123,101
      - ``023_layout_of_the_mbist_entry_repair.rst``
+   * - ECO run with the spare top-up (the new-RTL run's routed database)
+     - 6c9a472
+     - ECO, fill, views, ``signoff run``: SIGNOFF FAIL, failed ``electrical`` (one clock leaf with fanout 9 against 8), ``rebuilt`` (views not yet copied) and ``record``; spare cells 144.9 um
+     - +0.013
+     - 0
+     - +0.029
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,326, 1,123,743
+     - ``025_spare_reach_and_signoff_of_the_current_rtl.rst``
+   * - ECO run (the new-RTL run's routed database)
+     - 17f1fd0
+     - ECO, fill, views, ``signoff run --record``: SIGNOFF PASS, 31 passed; own checks 7 of 7 (spare cells 144.9 um)
+     - +0.015
+     - 0
+     - +0.029
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,326, 1,123,743
+     - ``025_spare_reach_and_signoff_of_the_current_rtl.rst``
+   * - clean-checkout run (944c7dd through detailed routing, 17f1fd0 after)
+     - 944c7dd, 17f1fd0
+     - ``make signoff``: SIGNOFF PASS, 32 passed, record 16 of 16; own checks 7 of 7; final DEF and views equal to the ECO run's
+     - +0.015
+     - 0
+     - +0.029
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,326, 1,123,743
+     - ``025_spare_reach_and_signoff_of_the_current_rtl.rst``

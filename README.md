@@ -8,45 +8,29 @@ transforms and 32 new samples a block, and the replica is subtracted from the
 read samples before they go to the detector. The block is one flat level in
 IHP SG13G2 at 133 MHz with 13 SRAM macros; the chip carries eight of them.
 
-![The layout of the current RTL: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
+![The layout of release 1.2: the two macro columns with the cells coloured by unit, the bin processor filling channel B, the engine in the spine and spread into C1 and C2, and the empty keep-outs at the banks' pin corners](runs/xtc_layout.png)
 
-The picture is the layout of the current RTL, drawn by
-`flow/render_layout.py` from the final DEF of the ECO run of f7c1fd3 (below):
-macros outlined and named, standard cells coloured by unit (cells without a
-unit in their name take the unit of most of their neighbours), no routing,
-decap or fill. The congestion map in `runs/congestion.png` is the eleventh
-pass's first global route (written by the global route stage with
-`flow/congestion_map.py`).
+The picture is the layout of release 1.2, drawn by `flow/render_layout.py`
+from the final DEF of the ECO run of 17f1fd0 (below): macros outlined and
+named, standard cells coloured by unit (cells without a unit in their name
+take the unit of most of their neighbours), no routing, decap or fill. The
+congestion map in `runs/congestion.png` is the eleventh pass's first global
+route (written by the global route stage with `flow/congestion_map.py`).
 
-The layout of release 1.1 (8243958) is **signed off**, and its views are
-the last released ones. Its RTL has two faults that 000b7d8 fixed: MBIST
-entry dropped complete blocks that the framer still held, and the first
-STATUS read with `mbist_done` after a failing run showed no fail (design
-review L40 and L41, record *MBIST entry and status crossing*).
+The layout of the current RTL is **signed off**. `signoff run --record` on
+the ECO run of 17f1fd0 ended in SIGNOFF PASS with 31 checks passed (frozen,
+levels and record not applicable), and `runs/signoff.csv` holds its figures.
+`make signoff` from a clean checkout (the clean-checkout run below) rebuilt
+the same final DEF and views and ended in SIGNOFF PASS with 32 checks
+passed, the record check (16 of 16 items) among them. Our own checks passed 7 of 7, the spare-cell check with its
+worst flop 144.9 um from a group, after the ECO put six groups beside the
+flops that were furthest from one (L45, record *Spare reach and sign-off of
+the current RTL*). The views in `views/` are this layout's.
 
-The layout of the current RTL is **not signed off yet**, by one recorded
-figure and one own check. The new-RTL run (`make signoff` from a fresh clone
-of 000b7d8, `NUM_THREADS=8`) routed it and cleared its antennas, and its
-ECO then stopped in the legalization of its `func` round (L42). The ECO run
-(`make signoff` in a clone of f7c1fd3, `NUM_THREADS=8`, with the new-RTL
-run's build through the antenna stage, whose scripts and RTL f7c1fd3 does
-not change) ran the mended ECO, the finishing stage, the fill and the views,
-then `signoff run` and our own checks (record *Layout of the MBIST entry
-repair*). Sign-off ended in SIGNOFF FAIL with 31 checks passed and one
-failed: `record`, whose file still holds release 1.1's figures, where the
-excepted endpoints rose from 340 to 380 with the new status crossing. Every
-other check passed, with setup at +0.012 ns (slow, `func` and `mbist`), hold
-at +0.029 ns (fast), DRC and LVS clean. Our own spare-cell check failed by
-0.3 um: one flop (`u_engine.u_tb0.u_port.wdata_q_0__reg`) is 150.3 um from
-the nearest spare group against 150 um. Both stand in `signoff/pending`.
-The views in `views/` are this run's, which sign-off's `rebuilt` check
-accepted. No `--record` or `--release` run has been made of this layout, and
-no clean-checkout `make signoff` has rebuilt it from synthesis.
-
-For release 1.1, `make signoff` from a clean checkout of 8243958
-(`NUM_THREADS=8`) rebuilt the block in 107 minutes and ended in SIGNOFF PASS
-(record *Sign-off from a clean checkout*). The rows below that name 8243958
-are of that layout.
+Release 1.2 is this layout (section Release). Release 1.1 (8243958) has two
+RTL faults that 000b7d8 fixed: MBIST entry dropped complete blocks that the
+framer still held, and the first STATUS read with `mbist_done` after a
+failing run showed no fail (design review L40 and L41).
 
 ## Targets and results
 
@@ -83,14 +67,24 @@ views (`NUM_THREADS=8` to 14) and `signoff run signoff/xtc.toml -j 14`.
 "Signed-off run" is the same route through the antenna stage (017ff1e), then
 the scripts of a9514ea from the ECO through the hand-off views
 (`NUM_THREADS=8`) and `signoff run signoff/xtc.toml -j 12 --record` with the
-views of 31ac2a1. "Clean-checkout run" is `make signoff` from a fresh clone
-of 8243958 with an empty build folder (`NUM_THREADS=8`), whose final DEF,
-stage reports and sign-off figures equal the signed-off run's. "Current
-RTL" is the RTL of 000b7d8 with the bench of 4a0ea0f, and "new-RTL run" is
-`make signoff` from a fresh clone of 000b7d8 with an empty build folder
-(`NUM_THREADS=8`), which stopped in its ECO; "ECO run" is the run of
-f7c1fd3 described above. Every other row is of the layout of release 1.1 and
-its RTL.
+views of 31ac2a1. "Release 1.1's clean run" is `make signoff` from a
+fresh clone of 8243958 with an empty build folder (`NUM_THREADS=8`), whose
+final DEF, stage reports and sign-off figures equal the signed-off run's.
+"Current RTL" is the RTL of 000b7d8 with the bench of 4a0ea0f. "New-RTL
+run" is `make signoff` from a fresh clone of 000b7d8 with an empty build
+folder (`NUM_THREADS=8`), which stopped in its ECO (L42). "ECO run" is
+`make signoff` in a clone of 17f1fd0 (`NUM_THREADS=8`) on a copy of the
+new-RTL run's build through the antenna stage, whose scripts and RTL
+17f1fd0 does not change, with the views copied into `views/` and the run's
+sign-off made as `signoff run signoff/xtc.toml -j 8 --record`.
+"Clean-checkout run" is `make signoff` from a fresh clone of 944c7dd with
+an empty build folder through detailed routing (`NUM_THREADS=8`), then in a
+clone of 17f1fd0 on that build from the antenna stage on, with the views and
+figures of 846052f by the time its sign-off began. From synthesis to the
+antenna stage 944c7dd and 17f1fd0 run the same scripts and RTL, and the
+routed and antenna-repaired databases of this run are byte for byte those of
+the new-RTL run. Rows whose commit is 8243958 or older are of release 1.1
+or of earlier passes.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -98,31 +92,29 @@ its RTL.
 | Testbench, 12 runs bit-exact against the model | all pass | 12 of 12 on the current RTL, `mbist_align` with the MBIST entry cases among them | `make test`, `signoff --only bench` | 4a0ea0f |
 | Line and branch coverage | 90% | 98.9% of lines, 98.2% of branches on the current RTL | sign-off `coverage` | 4a0ea0f |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 in control on the current RTL, the same seven survivors as release 1.1 (explained in `tb/README.md`) | sign-off `mutants` | 4a0ea0f |
-| Layout of the current RTL | SIGNOFF PASS | SIGNOFF FAIL, 31 passed, failed `record` (excepted endpoints 380 against 340 recorded for release 1.1); setup +0.012 ns slow (`func`, `mbist`), +15.450 ns (`shift`); hold +0.029 ns fast; IR 1.011% (VDD) and 0.827% (VSS) at 82.4 mW; 65,280 cells; DRC 0, LVS clean; port skew 0.366 ns, clock slew 139.2 ps. Own checks 6 of 7, spare cells failed (150.3 um against 150); model arcs within 16.9 ps; MBIST faults 13 of 13 on the final netlist; with the fill extracted, setup +0.002 ns | ECO run (global route: new-RTL run, overflow 0, setup -0.439 ns after repair) | f7c1fd3 |
+| Layout of the current RTL, every sign-off group | SIGNOFF PASS | SIGNOFF PASS, 31 passed, none open, lock and `rebuilt` among them; frozen, levels and record not applicable (`--record` wrote the 14 figures of `runs/signoff.csv`). The clean-checkout run rebuilt the same final DEF and views and gave SIGNOFF PASS, 32 passed, record 16 of 16 among them, and the same own checks, model arcs, fill timing and MBIST results as every row below that names 17f1fd0 | ECO run; clean-checkout run | 17f1fd0 |
 | Utilization at the scanned netlist | 53% +/- 1 | 53.96% on the tenth pass (51 more flops kept apart), 53.81% on the seventh trial (its synthesis maps for delay), 53.10% on the sixth pass | `make place`, `make check-floorplan` | 37c513b, 5863516, 86b5926 |
 | Outline, frozen with the RTL | 1.3:1, die 3,338,700 to 3,338,800 um2 | core 2075.52 x 1595.16 um (1.301), die 2083.20 x 1602.72 um | `make floorplan` | 971bb62 |
-| Cells as placed | about 31,000 (corrected in the specification) | 65,127 after the ECO (58.68% utilization), 65,040 at the eleventh pass's global route | sign-off `placement`, clean-checkout run; `make global_route`, eleventh pass | 8243958, 017ff1e |
+| Cells as placed | about 31,000 (corrected in the specification) | 65,326 after the ECO (58.89% utilization), 65,165 on the routed wires; release 1.1 65,127 | sign-off `placement`, ECO run; routing stage, clean-checkout run | 17f1fd0, 944c7dd |
 | Global routing overflow | 0 | 0 at the end of the stage on the eleventh and tenth pass | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
-| Detailed routing violations | 0 | 0 after the ECO; 0 after iteration 13 (36,895 after the first; 3,153 s at 8 threads) | sign-off `routing` and `make route`, clean-checkout run | 8243958 |
-| Antenna nets after detailed routing | 0 | 0 after the ECO; 64 on the routed wires, 0 after the antenna stage (one round) | sign-off `antenna` and `check_antennas` in the antenna stage, clean-checkout run | 8243958 |
+| Detailed routing violations | 0 | 0 after the ECO; 0 after iteration 33 of the router (38,539 after the first; 10,735 s at 8 threads; release 1.1 13 iterations and 3,153 s) | sign-off `routing`, ECO run; `make route`, clean-checkout run | 17f1fd0, 944c7dd |
+| Antenna nets after detailed routing | 0 | 0 after the ECO; 2 after the antenna stage's first round on the routed wires, 0 after its second (5,549 s) | sign-off `antenna`, ECO run; antenna stage, clean-checkout run | 17f1fd0 |
 | Setup after the clock tree, func / mbist / shift (placement parasitics) | met | +0.055 / -0.005 / +14.619 ns; sixth pass -0.209 / -0.246 / +15.778 ns | `make cts`, eighth and sixth pass | 2c4dd45, 86b5926 |
 | Hold after the clock tree, func / mbist / shift (fast) | met | +0.039 / +0.050 / +0.047 ns | `make cts`, eighth pass | 2c4dd45 |
 | Setup and hold after the global route's repair, func | met | -0.272 ns (TNS -1.20), +0.045 ns on the eleventh pass; tenth pass -0.651 ns (TNS -6.17), +0.023 ns | `make global_route`, eleventh and tenth pass | 017ff1e, 37c513b |
 | SRAM clock advance, slow | about 0.9 ns | 0.63 to 1.08 ns over the 13 macros (sixth pass 0.54 to 1.22 ns) | `make cts`, eighth pass | 2c4dd45 |
-| Scan chains | 8, balanced within one flop | 8 of 1,000 or 1,001 (8,006 flops), 38 lock-up latches, each synchronizer's second stage after its first (8 pairs); eighth pass 994 or 995 with 30 latches | `make scan_stitch`, tenth and eighth pass | 37c513b, 2c4dd45 |
-| Full sign-off run, every group | SIGNOFF PASS | SIGNOFF PASS, 32 passed, none open, lock and record (16 of 16 figures) among them; frozen and levels not applicable. The signed-off run wrote `runs/signoff.csv` with `--record` | `make signoff`, clean-checkout run; the first clean run on de9b175 gave the same | 8243958 |
-| Setup, slow corner, func / mbist / shift | met | +0.021 / +0.021 / +16.076 ns before fill; +0.009 / +0.009 / +15.778 ns with the fill extracted as grounded metal (`make fill-timing`); typical +1.970, fast +2.359 ns | sign-off `slack` and `make fill-timing`, clean-checkout run | 8243958 |
-| Hold, func / mbist / shift, slow, typical, fast | met | +0.111, +0.068, +0.030 / +0.186, +0.092, +0.030 / +0.111, +0.068, +0.030 ns | sign-off `slack`, clean-checkout run | 8243958 |
-| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 133.1 ps; 0.378 ns on `clk` at the slow corner (one writer output register, moved one level up its tree by the ECO), 0.588 ns in shift | sign-off `clocks`, clean-checkout run | 8243958 |
-| Slew and capacitance, every corner | none over | none (worst capacitance 56.4 fF on a bank's `A_DOUT` against 64 fF) | sign-off `electrical`, clean-checkout run | 8243958 |
-| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.202% (14.4 mV), VSS 0.779% (9.3 mV) at 81.6 mW | sign-off `ir`, `power`, clean-checkout run | 8243958 |
-| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0, clean (183,723 instances, 65,563 nets, 344 ports) | sign-off, clean-checkout run | 8243958 |
-| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24 (12 runs on the synthesized and the final netlist, MBIST among them), 6 of 6, pass (7,819 of 8,251 registers proved, 432 on random runs), 12 of 12 | sign-off, clean-checkout run | 8243958 |
-| Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,000 to 1,001 flops, scan coverage 8,006 of 8,006, four-state reset, utilization 53.96%, spares (worst flop 147.1 um from a group), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, clean-checkout run | 8243958 |
-| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 6,096 arcs of the `func` and `shift` models, setup and hold within 0.01 ps, outputs up to 14.8 ps slower (slow, `scan_out[5]` clock to output) | `make check-model-arcs`, clean-checkout run | 8243958 |
-| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, clean-checkout run | 8243958 |
-| MBIST with a read fault in each macro | each macro alone on its fail bit | 13 of 13 on the RTL and on the final netlist (the signed-off run's, equal to the clean-checkout run's) | `tb/run_mbist_faults.sh` on `final.v` | 5ec6c10 |
-| MBIST with a read fault, current RTL; STATUS at the end of a failing run | each macro alone; done shown with its fail bit | 13 of 13, and STATUS right at every phase of `mbist_status` (TB0 and DL) | `tb/run_mbist_faults.sh` on the RTL | 4a0ea0f |
+| Scan chains | 8, balanced within one flop | 8 of 1,001 or 1,002 (8,011 flops), 48 lock-up latches, each synchronizer's second stage after its first; tenth pass 1,000 or 1,001 (8,006 flops) with 38 latches | own scan checks, ECO run; `make scan_stitch`, tenth pass | 17f1fd0, 37c513b |
+| Setup, slow corner, func / mbist / shift | met | +0.015 / +0.015 / +15.521 ns before fill; +0.005 / +0.005 / +15.294 ns with the fill extracted as grounded metal (`make fill-timing`); typical +1.760, fast +2.190 ns | sign-off `slack` and `make fill-timing`, ECO run | 17f1fd0 |
+| Hold, func / mbist / shift, slow, typical, fast | met | +0.145, +0.088, +0.029 / +0.163, +0.091, +0.029 / +0.145, +0.088, +0.029 ns | sign-off `slack`, ECO run | 17f1fd0 |
+| Clock slew at typical; port skew | 150 ps; 0.5 ns (1.2 ns in shift) | 139.2 ps; 0.366 ns on `clk` at the slow corner, 0.546 ns in shift | sign-off `clocks`, ECO run | 17f1fd0 |
+| Slew, capacitance and fanout, every corner | none over | none (worst capacitance 61.1 fF on TB6's `A_DOUT[21]` against 64 fF; fanout at most 8 against 8) | sign-off `electrical`, ECO run | 17f1fd0 |
+| Static IR drop per rail at the workload (1.6% there is 2% at 1.25 times) | 1.6% | VDD 1.011% (12.1 mV), VSS 0.827% (9.9 mV) at 82.4 mW | sign-off `ir`, `power`, ECO run | 17f1fd0 |
+| Router violations, antenna nets, DRC, LVS | 0 | 0, 0, 0 (862 rules with density), clean (183,129 instances, 65,793 nets, 344 ports) | sign-off, ECO run | 17f1fd0 |
+| Gate-level testbench, equivalence, registers against the RTL, crossings | pass | 24 of 24 (12 runs on the synthesized and the final netlist, MBIST among them), 6 of 6, pass (7,826 of 8,256 registers proved, 430 on 64 random runs of 20,000 cycles), 12 of 12 | sign-off, ECO run | 17f1fd0 |
+| Own checks | pass | 7 of 7 (scan shift with 8 chains of 1,001 to 1,002 flops, scan coverage 8,011 of 8,011, four-state reset with 1,654 samples known, utilization 53.95%, spares (79 groups, worst flop 144.9 um from one), decap 93.4% of the free rows, TopMetal2 spacing: closest 3.05 um), each seen to fail on its planted fault | `make own-checks`, `make own-check-faults`, ECO run | 17f1fd0 |
+| Liberty models against the block's port timing | within 1 ps (setup, hold), 25 ps (clock to output) | 6,096 arcs of the `func` and `shift` models, setup and hold within 0.03 ps, outputs 4.7 to 16.9 ps slower (slow, `rd_ready` clock to output) | `make check-model-arcs`, ECO run | 17f1fd0 |
+| LEF abstract read back against the database | pins, sides, outline | 342 signal and 24 supply pins as placed, outline 2083.20 x 1602.72 um | `check_abstract.tcl`, ECO run | 17f1fd0 |
+| MBIST with a read fault in each macro; STATUS at the end of a failing run | each macro alone on its fail bit; done shown with its fail bit | 13 of 13 on the RTL and on the final netlist, and STATUS right at every phase of `mbist_status` (TB0 and DL) on both | `tb/run_mbist_faults.sh` on the RTL and on `final.v`, ECO run | 17f1fd0 |
 
 Cells and areas exclude the 13 macros. Build logs stay in `build/`, outside
 the repository.
@@ -131,40 +123,38 @@ the repository.
 
 Closed: the specification with its floorplan, clocking and corrected size, the
 interface description, the design review table (DR1 to DR12, R1 to R4, W1 to
-W3 and L1 to L41), the bit-exact model and its tests, the full RTL at size,
+W3 and L1 to L45), the bit-exact model and its tests, the full RTL at size,
 the self-checking testbench (bench, coverage and mutants pass in `signoff`),
 constraints for `func`, `mbist` and `shift`, the flow from synthesis to a
-filled GDS and the hand-off views with their own checks. The RTL was frozen
-with its outline at 92d3ad3 and has changed since in the separator's adders
-(L19), the subtractor's queue heads (L22, proven equal by `make proof`), and
-the MBIST entry and the status crossing to the ring node (L40 and L41).
+filled GDS, the hand-off views with their own checks, and the layout of the
+current RTL, signed off as release 1.2. The RTL was frozen with its outline
+at 92d3ad3 and has changed since in the separator's adders (L19), the
+subtractor's queue heads (L22, proven equal by `make proof`), and the MBIST
+entry and the status crossing to the ring node (L40 and L41).
 
 The flow fences the units by band, builds the clock tree band by band with the
 macro clock pins ahead of the registers around them, stitches the scan chains
 by placement with lock-up latches between the two trees, places spare groups,
 decap and filler, routes signals on Metal2 to Metal5 with Metal1 for the pins,
 repairs antennas with diodes before and after detailed routing, closes the
-last timing misses with a scripted ECO that times in sign-off's own views, and
-fills every layer to its density rules. `make signoff` from a clean checkout
-of 8243958 rebuilt the layout of release 1.1 and passed. The layout of the
-current RTL is open, with its two rows in `signoff/pending`.
+last timing misses with a scripted ECO that times in sign-off's own views and
+tops up the spare groups, and fills every layer to its density rules.
+`signoff/pending` is empty.
 
 Open, with their figures:
 
-- The layout of the current RTL (L40 to L42). The ECO run's sign-off
-  failed only its `record` check, since `runs/signoff.csv` holds release
-  1.1's figures and the excepted endpoints rose from 340 to 380; a run with
-  `--record` is next, then a release run. Our spare-cell check failed by
-  0.3 um (one flop of TB0's write port at 150.3 um from a spare group; the
-  finishing stage's own count read none over 150 um). The new-RTL run's
-  detailed router needed 33 iterations and 12,246 s at 8 threads (release
-  1.1's layout: 13 and 3,153 s), with the last violations on Metal2 between
-  nets of butterfly 0 near (1,100, 610) um, the corner of the L32 tail, and
-  its antenna stage took 5,677 s, so a clean-checkout `make signoff` of this
-  RTL takes about six hours. The integration notes' generated tables (pins,
-  port clocks, IR, fill timing, model arcs, scan counts) are still those of
-  release 1.1; the ECO run's figures are in record *Layout of the MBIST entry
-  repair*.
+- A clean-checkout `make signoff` of the current RTL takes about six hours
+  at 8 threads, most of it in detailed routing (33 iterations, 10,735 s,
+  with the last violations on Metal2 between nets of butterfly 0 near
+  (1,100, 610) um, the corner of the L32 tail) and in the antenna stage
+  (5,549 s). The clean-checkout run was made in two clones, 944c7dd
+  through detailed routing and 17f1fd0 from the antenna stage on (section
+  Targets and results), and no single clone of one commit has run
+  `make signoff` of the current RTL from synthesis.
+- The spare stage still places its groups by its own distance measure, which
+  differs from our spare-cell check's (L45). The ECO's top-up covers the
+  difference on this layout, six groups; a new layout run should move the
+  spare stage to the check's measure.
 - The bench's `both_resets` run releases `rst_n` 120 ns after both resets
   fall, earlier than the reset rule now in the interface description allows
   (L43). It passes because the bench's ring holds no request then, so the
@@ -173,28 +163,25 @@ Open, with their figures:
   the documents from reading the sequencer, and no bench run covers it.
 - Metal fill in timing: sign-off and the Liberty models exclude the fill.
   Extracted with the fill as grounded metal, which overstates its load,
-  setup in `func` and `mbist` falls from +0.021 to +0.009 ns and fast hold
-  rises from +0.023 to +0.029 ns in our session (`make fill-timing` in the
-  clean-checkout run, record *Metal fill in timing*). The models' port arcs
-  were not timed with the fill.
-- The ECO's margin: its `mbist` round's pin swap and rerouted nets took
-  setup from +0.028 to +0.021 ns where its estimate read +0.053 ns, so
-  the rounds' estimates run ahead of the extracted figures by a few tens of
-  picoseconds.
-- The router's tail (L32): on the eleventh pass the violations still
-  gather at the spine's corners after iteration 4 (434 of 1,869 above TB2,
-  east of its keep-out), but the route reached zero after iteration 13
-  (3,153 s in the clean-checkout run).
+  setup in `func` and `mbist` falls from +0.015 to +0.005 ns and fast hold
+  rises from +0.029 to +0.034 ns in our session (`make fill-timing` in the
+  ECO run, record *Metal fill in timing* for the method). The models' port arcs were not timed with the
+  fill.
+- The ECO's margin: its last round's estimate read +0.051 ns in `mbist`
+  where sign-off read +0.015 ns, so the rounds' estimates run ahead of the
+  extracted figures by a few tens of picoseconds.
+- The router's tail (L32): on the current RTL the router needed 33
+  iterations (10,735 s in the clean-checkout run) against 13 for release
+  1.1, with its last violations at the spine's corners.
 - Registers against the RTL: with equal registers kept apart, the `rtl`
-  check passes on the clean-checkout run. It proves the next state of 7,819
-  of 8,251 registers equal to the RTL. The other 432 rest on 64 random runs
-  of 20,000 cycles without a difference: 413 that it could not match by
-  name, all in the auxiliary arbiter's queues and ports, and 19 undecided.
-  Sixteen RTL registers have no flop, all of them bits that synthesis sets
-  as constants and all listed under `[[retimed]]` (the check's point list,
+  check passes in the ECO run. It proves the next state of 7,826 of 8,256
+  registers equal to the RTL, and the other 430 rest on 64 random runs of
+  20,000 cycles without a difference. The RTL registers that synthesis sets
+  as constants are listed under `[[retimed]]` (the check's point list,
   `build/signoff/full/rtl/points.txt`).
-- Utilization at the scanned netlist is 53.96% on the tenth and eleventh
-  passes (target 53% +/- 1), since synthesis keeps 51 more flops.
+- Utilization at the scanned netlist is 53.95% on the current RTL (target
+  53% +/- 1, own check in the ECO run), since synthesis keeps some equal
+  flops apart.
 - The fence overlap behind L27 stays: the C1 and C2 fences, taken by their
   bounding boxes, overlap the spine's, so the spine parts of C1 and C2 hold
   79% and 75% of their row area at the eighth pass's global route. Trials
@@ -206,10 +193,9 @@ Open, with their figures:
 - The weights' tail still drifts slowly (case R1 of the design review), about
   0.2 LSB<sup>2</sup> per pair after an hour of random data (specification,
   section on open items).
-- Mutant survivors: seven in the clean-checkout run, the same as in the
-  signed-off run (0, 6, 11, 95, 100, 102 and 110), each with its reason in
-  `tb/README.md`. Sign-off proved mutants 5, 24, 94 and 108 equivalent to
-  the design.
+- Mutant survivors: seven in the ECO run, the same as in release 1.1 (0,
+  6, 11, 95, 100, 102 and 110), each with its reason in `tb/README.md`.
+  Sign-off proved mutants 5, 24, 94 and 108 equivalent to the design.
 
 The block is flat, so there is no flat-timing-across-levels check. Its SDC
 sets no clock-path slew limit of its own, so there is no clock-slew script of
@@ -217,21 +203,20 @@ ours either; sign-off's `clocks` check reads clock-pin slew.
 
 ## Release
 
-Release 1.1 is commit 8243958: the scripts and views of the clean-checkout
-run, which add the `shift` timing models to the views of release 1.0
-(fad064d). `signoff run signoff/xtc.toml -j 14 --release` on that run's build,
-in a clone beside the lock folder, ended in SIGNOFF PASS with 32 checks
-passed (frozen and levels not applicable), the lock check and the record
-check (16 of 16 figures within 2% of `runs/signoff.csv`) among them. Its DRC
-note says that the kit's extra rules were not run, as for every release of
-over 10,000 cells (590 rules ran); the clean-checkout run's own sign-off ran
-all 862 with density and found no fault.
-Release 1.0's release run also passed (31 checks, no lock beside it). Later
-commits change the RTL (L40 and L41), the bench, the ECO and the documents,
-and no release has been made of them, because their layout is not signed off.
-The views in `views/` are now those of the current RTL's layout, so a chip
-that takes release 1.1 takes its views from commit 8243958. A chip that needs
-the fixed MBIST entry and status must wait for the next release.
+Release 1.2 is the RTL of 000b7d8 with its layout, whose views are in
+`views/`. It fixes the MBIST entry and the
+status crossing of release 1.1 (L40 and L41), and its ports, pins, outline and
+modes are those of release 1.1. Its port timing differs (section Clocks at the
+ports of the integration notes).
+
+Release 1.1 is commit 8243958, whose views are in that commit. Its
+`signoff run --release` on the build of release 1.1's clean run ended in
+SIGNOFF PASS with 32 checks passed. Its layout was closed by the ECO stage of
+that commit (`flow/eco.tcl` and `flow/eco_extract.tcl` at 8243958), which
+`make eco` runs when that commit is checked out. The current ECO stage is the
+same script with the legalization fix of L42, the slow-wire buffers of
+record *Layout of the MBIST entry repair* and the spare top-up of L45. No other ECO script or metal patch belongs to either release.
+Release 1.0 (fad064d) lacks the `shift` timing models.
 
 `make handoff` builds the views into `build/flow/handoff/`, and
 `make signoff` builds them and runs every check:
@@ -295,5 +280,5 @@ sign-off and the ECO read. `.ci/run` installs the Debian packages among them.
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, locked limits, the project's own checks |
-| `views/` | the LEF abstract and Liberty models of the current layout, generated by `make handoff` (not released; release 1.1's are in 8243958) |
+| `views/` | the LEF abstract and Liberty models of release 1.2, generated by `make handoff` (release 1.1's are in 8243958) |
 | `runs/` | table of runs, records of the runs that decided something, layout picture and congestion map |

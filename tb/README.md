@@ -78,6 +78,7 @@ planted fault its fail bit stays 0.
 | RTL with the BIST read enable inverted | 0 of 13, the runner fails | empty map | not run |
 | RTL of ebe101c | 13 of 13 | empty map | fail, 4 of 12 runs read `01` in the first ring cycle with done, with either macro |
 | RTL of 000b7d8 (MBIST entry and STATUS crossing changed) | 13 of 13 | empty map | pass, first reads with done 200 to 202 ring cycles after the TEST write (201 to 203 at one phase) |
+| Final netlist of the ECO run of 17f1fd0 (release 1.2) | 13 of 13 | empty map | pass at every phase, TB0 and DL |
 | Synthesized netlist of 000b7d8 (`make synth`) | 13 of 13 | empty map | pass, the same cycles as its RTL |
 
 ## Proof of the registered queue head
