@@ -921,3 +921,13 @@ before the clock tree, with no timing read.
      - 0 router violations, DRC 0, LVS clean, 0 antenna nets
      - 65,326, 1,123,743
      - ``025_spare_reach_and_signoff_of_the_current_rtl.rst``
+   * - release run 1.2 (the clean-checkout run's build)
+     - 7d93b1d
+     - ``signoff run --release``: SIGNOFF PASS, 32 passed, lock and record (16 of 16) among them
+     - +0.015
+     - 0
+     - +0.029
+     - 0
+     - 0 router violations, DRC 0, LVS clean, 0 antenna nets
+     - 65,326, 1,123,743
+     - ``025_spare_reach_and_signoff_of_the_current_rtl.rst``

@@ -203,8 +203,15 @@ ours either; sign-off's `clocks` check reads clock-pin slew.
 
 ## Release
 
-Release 1.2 is the RTL of 000b7d8 with its layout, whose views are in
-`views/`. It fixes the MBIST entry and the
+Release 1.2 is commit 7d93b1d: the RTL of 000b7d8 with its layout, whose
+views are in `views/`. `signoff run signoff/xtc.toml -j 12 --release` on the
+build of the clean-checkout run, in a clone of 7d93b1d beside the lock
+folder, ended in SIGNOFF PASS with 32 checks passed (frozen and levels not
+applicable), the lock check and the record check (16 of 16 items) among
+them. Its DRC note says that the kit's extra rules were not run, as for
+every release of over 10,000 cells, and the clean-checkout run's own
+sign-off ran all 862 rules with density and found no fault. Later commits
+change only the documents. Release 1.2 fixes the MBIST entry and the
 status crossing of release 1.1 (L40 and L41), and its ports, pins, outline and
 modes are those of release 1.1. Its port timing differs (section Clocks at the
 ports of the integration notes).
