@@ -10,8 +10,8 @@ sixth L23 to L26, the seventh L27, the eighth L28, the ninth L29 to L32,
 the tenth L33 and L34, the eleventh L35 to L39, reading the MBIST entry
 and the status crossing of the signed-off block L40 and L41, the layout run
 of that repair L42, reading the reset and settings rules against the RTL
-L43 and L44, and the ECO of that layout L45. Each row gives the failing case, its severity, what we changed
-(or why nothing), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+L43 and L44, and the ECO of that layout L45. Each row gives the failing case,
+its severity, what we changed (or why nothing), and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1

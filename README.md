@@ -22,10 +22,11 @@ the ECO run of 17f1fd0 ended in SIGNOFF PASS with 31 checks passed (frozen,
 levels and record not applicable), and `runs/signoff.csv` holds its figures.
 `make signoff` from a clean checkout (the clean-checkout run below) rebuilt
 the same final DEF and views and ended in SIGNOFF PASS with 32 checks
-passed, the record check (16 of 16 items) among them. Our own checks passed 7 of 7, the spare-cell check with its
-worst flop 144.9 um from a group, after the ECO put six groups beside the
-flops that were furthest from one (L45, record *Spare reach and sign-off of
-the current RTL*). The views in `views/` are this layout's.
+passed, the record check (16 of 16 items) among them. Our own checks passed
+7 of 7, the spare-cell check with its worst flop 144.9 um from a group,
+after the ECO put six groups beside the flops that were furthest from one
+(L45, record *Spare reach and sign-off of the current RTL*). The views in
+`views/` are this layout's.
 
 Release 1.2 is this layout (section Release). Release 1.1 (8243958) has two
 RTL faults that 000b7d8 fixed: MBIST entry dropped complete blocks that the
@@ -165,8 +166,8 @@ Open, with their figures:
   Extracted with the fill as grounded metal, which overstates its load,
   setup in `func` and `mbist` falls from +0.015 to +0.005 ns and fast hold
   rises from +0.029 to +0.034 ns in our session (`make fill-timing` in the
-  ECO run, record *Metal fill in timing* for the method). The models' port arcs were not timed with the
-  fill.
+  ECO run, record *Metal fill in timing* for the method). The models' port
+  arcs were not timed with the fill.
 - The ECO's margin: its last round's estimate read +0.051 ns in `mbist`
   where sign-off read +0.015 ns, so the rounds' estimates run ahead of the
   extracted figures by a few tens of picoseconds.
@@ -222,7 +223,8 @@ SIGNOFF PASS with 32 checks passed. Its layout was closed by the ECO stage of
 that commit (`flow/eco.tcl` and `flow/eco_extract.tcl` at 8243958), which
 `make eco` runs when that commit is checked out. The current ECO stage is the
 same script with the legalization fix of L42, the slow-wire buffers of
-record *Layout of the MBIST entry repair* and the spare top-up of L45. No other ECO script or metal patch belongs to either release.
+record *Layout of the MBIST entry repair* and the spare top-up of L45. No
+other ECO script or metal patch belongs to either release.
 Release 1.0 (fad064d) lacks the `shift` timing models.
 
 `make handoff` builds the views into `build/flow/handoff/`, and
